@@ -12,6 +12,7 @@
     "rtl/tmu_lane_decide.sv",
     "rtl/tmu_lane.sv",
     "rtl/tmu_arrival_buffer.sv",
+    "rtl/tmu_dep_stage.sv",
     "rtl/tmu_dep_buffer.sv",
     "rtl/tmu_slice_ctrl.sv",
     "rtl/tmu_slice_io.sv",

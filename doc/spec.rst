@@ -203,7 +203,7 @@ Unit                Content
 ``tmu_slice_io``    registers on every slice port
 ``tmu_pos_store``   four position banks, broadcast write, bank arbiter, read crossbar to the lanes
 ``tmu_lane``        term bank queue, atom fetch, min and max, midpoint and face compare, decision
-``tmu_dep_buffer``  departing buffer with six link regions, write arbiter over the lanes, drain
+``tmu_dep_buffer``  departing buffer with six link regions, stage, write arbiter, drain
 ``tmu_slice_ctrl``  faces, start, done
 ==================  ============================================================================
 
@@ -214,10 +214,11 @@ Each term bank is a circular queue of 256 entries with head, tail and a count
 of entries in use. At ``migrate_start`` the lane takes a snapshot of the count
 and pops exactly that many terms. A popped entry stays counted until its term is
 decided. A kept term is written back at the tail, and a departing term frees its
-entry when its word is written into the departing buffer. Arrivals are written
-at the tail. The bank's single port is shared by pops, kept write-backs and
-arrival writes. Pops are read ahead into a small buffer so that the next term's
-first atom can be requested in the cycle after the current term's last grant.
+entry when the departing buffer takes its word (section 4.2). Arrivals are
+written at the tail. The bank's single port is shared by pops, kept write-backs
+and arrival writes. Pops are read ahead into a small buffer so that the next
+term's first atom can be requested in the cycle after the current term's last
+grant.
 
 The lane requests the position banks of its current term's unread atoms. In
 each cycle the bank arbiter grants every lane at most one read, as a maximum
@@ -241,9 +242,47 @@ testbench measures (``migrate_cycles``).
 --------------------
 
 The departing buffer is one 256x128 SRAM with six regions of 42 words, each a
-circular queue, one per first link. Lanes write departing words through an
-arbiter, at most one a cycle. A term whose region is full is kept. The buffer
-drains its regions in rotation, one word at a time, as two beats.
+circular queue, one per first link. Lanes 0 to ``LANES`` - 2 write through a
+shared stage register (``tmu_dep_stage``), and the last lane writes into the
+SRAM directly. At three lanes, lanes 0 and 1 in channel A use the stage, so only
+the stage's word crosses to the SRAM in channel B (section 8.1).
+
+The stage takes one word a cycle from its lanes in rotation, when it is empty or
+when its word is written in the same cycle. Its word and region are loaded only
+then, and have no reset. The SRAM takes at most one write a cycle, from the
+stage or from the direct lane. When both wait they alternate, because the last
+winner gives way. A full stage that loses the write takes no new word.
+
+A lane's departure is granted when the stage takes its word or the SRAM writes
+it, and the lane frees its entry in that cycle. A word counts against its region
+from the grant, so a word in the stage holds one of the 42 entries. A lane whose
+region is full by this count keeps its term. The stage and the direct lane can
+each be granted a word in one cycle. While the direct lane writes into a region
+with one entry left, the stage therefore takes no word, whatever its region.
+
+Writes go before drain reads in the single port. A full stage always has a
+write, so the drain never reads while a counted word is still in the stage. The
+drain reads its regions in rotation, one word at a time, and sends each word as
+two beats.
+
+The cycles of one word, granted in cycle t with no other write waiting, drain
+credits free and its region next in the rotation, are listed in the following
+table. The beats are those at the buffer's output, and the slice's port
+register adds one cycle. A staged word leaves one cycle later than a direct one.
+
+=====  ==================================  ==================================
+Cycle  Lanes 0 to ``LANES`` - 2            Last lane
+=====  ==================================  ==================================
+t      grant, entry freed, into the stage  grant, entry freed, SRAM write
+t+1    SRAM write                          SRAM read
+t+2    SRAM read                           read data into the hold register
+t+3    read data into the hold register    low beat
+t+4    low beat                            high beat
+t+5    high beat
+=====  ==================================  ==================================
+
+Under constant demand the stage and the direct lane each get half of the
+writes, so at three lanes lanes 0 and 1 get a quarter each.
 
 5 Top units
 ===========

@@ -24,6 +24,7 @@ module tmu_dep_buffer
 
   localparam int REGION_W = 6;
   localparam int CREDIT_W = 3;
+  localparam int DIRECT   = LANES - 1;
 
   typedef enum logic [1:0] {
     HOLD_EMPTY,
@@ -39,15 +40,25 @@ module tmu_dep_buffer
     return (address == region_base(r) + TERM_AW'(REGION_DEPTH - 1)) ? region_base(r) : address + 1'b1;
   endfunction
 
-  logic [1:0]                               turn_q;
+  logic                                     stage_open;
+  logic                                     stage_take;
+  logic [2:0]                               stage_take_region;
+  logic                                     stage_valid;
+  logic [2:0]                               stage_region;
+  logic [TERM_W-1:0]                        stage_word;
+  logic                                     stage_write;
+  logic                                     direct_write;
+  logic                                     favour_direct_q;
+
   logic                                     write;
-  logic [LINKS-1:0]                         write_hit;
+  logic [2:0]                               write_region;
   logic [TERM_AW-1:0]                       write_address;
   logic [TERM_W-1:0]                        write_data;
   logic [LINKS-1:0][TERM_AW-1:0]            write_address_q;
   logic [LINKS-1:0][TERM_AW-1:0]            read_address_q;
   logic [LINKS-1:0][REGION_W-1:0]           region_count;
   logic [LINKS-1:0][REGION_W-1:0]           region_count_q;
+  logic [LINKS-1:0]                         region_last_q;
   logic [LINKS-1:0]                         region_used;
 
   logic [2:0]                               drain_turn_q;
@@ -64,63 +75,64 @@ module tmu_dep_buffer
   logic                                     drain_ready;
 
   // ---------------------------------------------------------------------------
-  // Write arbiter, round robin over the lanes
+  // Departing stage, lanes 0 to LANES-2
   // ---------------------------------------------------------------------------
-  always_comb begin
-    logic found;
-    grant = '0;
-    found = 1'b0;
-    for (int p = 0; p < LANES; p++) begin
-      if (turn_q == 2'(p)) begin
-        for (int k = 0; k < LANES; k++) begin
-          if (request[(p + k) % LANES] && !found) begin
-            grant[(p + k) % LANES] = 1'b1;
-            found = 1'b1;
-          end
-        end
-      end
-    end
-  end
+  tmu_dep_stage u_stage (
+    .clk          (clk),
+    .reset_n      (reset_n),
+    .request      (request[STAGED_LANES-1:0]),
+    .region       (region[STAGED_LANES-1:0]),
+    .word         (word[STAGED_LANES-1:0]),
+    .grant        (grant[STAGED_LANES-1:0]),
+    .open         (stage_open),
+    .take         (stage_take),
+    .take_region  (stage_take_region),
+    .written      (stage_write),
+    .valid        (stage_valid),
+    .stage_region (stage_region),
+    .stage_word   (stage_word)
+  );
 
-  // Every lane's region and address are looked up ahead of the grant.
-  always_comb begin
-    write_hit     = '0;
-    write_data    = '0;
-    write_address = '0;
-    for (int i = 0; i < LANES; i++) begin
-      write_hit[region[i]] = write_hit[region[i]] | grant[i];
-      write_data           = write_data | ({TERM_W{grant[i]}} & word[i]);
-      write_address        = write_address | ({TERM_AW{grant[i]}} & write_address_q[region[i]]);
-    end
-  end
+  // ---------------------------------------------------------------------------
+  // Write arbiter, stage against the direct lane
+  // ---------------------------------------------------------------------------
+  // The last winner gives way, so the two alternate while both wait.
+  assign stage_write   = stage_valid && (!request[DIRECT] || !favour_direct_q);
+  assign direct_write  = request[DIRECT] && (!stage_valid || favour_direct_q);
+  assign grant[DIRECT] = direct_write;
 
-  assign write = |grant;
+  // A region with one entry left can take only one of two words that are
+  // reserved in the same cycle, so the stage waits for a cycle then.
+  assign stage_open = (!stage_valid || stage_write) && !(direct_write && region_last_q[region[DIRECT]]);
+
+  assign write         = stage_write || direct_write;
+  assign write_region  = stage_write ? stage_region : region[DIRECT];
+  assign write_address = write_address_q[write_region];
+  assign write_data    = stage_write ? stage_word : word[DIRECT];
 
   always_ff @(posedge clk) begin
     if (!reset_n) begin
-      turn_q <= '0;
-    end else begin
-      for (int i = 0; i < LANES; i++) begin
-        if (grant[i]) begin
-          turn_q <= (i == LANES - 1) ? '0 : 2'(i + 1);
-        end
-      end
+      favour_direct_q <= 1'b0;
+    end else if (stage_write) begin
+      favour_direct_q <= 1'b1;
+    end else if (direct_write) begin
+      favour_direct_q <= 1'b0;
     end
   end
 
   // ---------------------------------------------------------------------------
   // Regions
   // ---------------------------------------------------------------------------
+  // A word is counted from its grant, so a staged word holds its entry. The
+  // stage always has the port while it is full, so no read is issued while
+  // a counted entry is still unwritten.
   always_comb begin
     for (int r = 0; r < LINKS; r++) begin
-      region_count[r] = region_count_q[r];
-      if (write_hit[r]) begin
-        region_count[r] = region_count_q[r] + 1'b1;
-      end
-      if (read && read_region == 3'(r)) begin
-        region_count[r] = region_count_q[r] - 1'b1;
-      end
-      region_used[r] = region_count_q[r] != '0;
+      region_count[r] = region_count_q[r]
+                      + REGION_W'(stage_take && stage_take_region == 3'(r))
+                      + REGION_W'(direct_write && region[DIRECT] == 3'(r))
+                      - REGION_W'(read && read_region == 3'(r));
+      region_used[r]  = region_count_q[r] != '0;
     end
   end
 
@@ -131,10 +143,11 @@ module tmu_dep_buffer
         read_address_q[r]  <= region_base(r);
         region_count_q[r]  <= '0;
         region_full[r]     <= 1'b0;
+        region_last_q[r]   <= 1'b0;
       end
     end else begin
       for (int r = 0; r < LINKS; r++) begin
-        if (write_hit[r]) begin
+        if (write && write_region == 3'(r)) begin
           write_address_q[r] <= step(write_address_q[r], r);
         end
         if (read && read_region == 3'(r)) begin
@@ -142,6 +155,7 @@ module tmu_dep_buffer
         end
         region_count_q[r] <= region_count[r];
         region_full[r]    <= region_count[r] == REGION_W'(REGION_DEPTH);
+        region_last_q[r]  <= region_count[r] == REGION_W'(REGION_DEPTH - 1);
       end
     end
   end

@@ -361,8 +361,13 @@ module tmu_lane
     end
   end
 
+  // The outcome is reset, because its region selects a region_full bit for
+  // the departure request and an unknown region would leave the departing
+  // path unknown in four-state simulation after reset.
   always_ff @(posedge clk) begin
-    if (retire && decided_count_q != HOLD_W'(1)) begin
+    if (!reset_n) begin
+      head_outcome_q <= '0;
+    end else if (retire && decided_count_q != HOLD_W'(1)) begin
       head_outcome_q <= outcome_q[advance(head_index_q)];
     end else if (decide_valid && (retire || !head_decided_q)) begin
       head_outcome_q <= decide_outcome;

@@ -38,6 +38,9 @@ package tmu_pkg;
   localparam int LINKS        = 6;
   localparam int REGION_DEPTH = 42;
 
+  // lanes written through the departing stage
+  localparam int STAGED_LANES = LANES - 1;
+
   // term word
   localparam int SLOT_LSB     = 0;
   localparam int GID_LSB      = 40;
