@@ -53,6 +53,15 @@ switch $mode {
     set_case_analysis 1 [get_ports test_mode]
     set_case_analysis 1 [get_ports scan_en]
   }
+  flow {
+    # scan_en and test_mode stay free so that shift paths get hold repair.
+    # No signed-off mode times them at the functional clock: both are held
+    # by case analysis in func and capture and have a 10 ns cycle in shift.
+    # Their setup is left to shift mode, so that repair does not chase the
+    # scan enable's fan-out to every clock gate against the gates' early
+    # clocks.
+    set_false_path -setup -from [get_ports {scan_en test_mode}]
+  }
 }
 
 # =============================================================================

@@ -68,6 +68,11 @@ switch $mode {
     # 10 ns in shift, so holding it low keeps repair off the bypass paths to
     # the handshake outputs.
     set_case_analysis 0 [get_ports test_mode]
+    # No signed-off mode times scan_en at the functional clock: it is held
+    # by case analysis in func and capture and has a 10 ns cycle in shift.
+    # Its setup is left to shift mode, so that repair does not chase its
+    # fan-out to every clock gate against the gates' early clocks.
+    set_false_path -setup -from [get_ports scan_en]
   }
 }
 

@@ -23,6 +23,102 @@ read_sdc_strict $sdc_file
 check_macros_and_supply
 
 # =============================================================================
+# Fixed groups
+# =============================================================================
+# Registers of a group are packed into their box before global placement, on
+# every other row out from the box's middle, and fixed. The free rows between
+# take the logic that follows them.
+
+if {[info exists fixed_groups]} {
+  set block [ord::get_db_block]
+  foreach {box_name pattern} $fixed_groups {
+    set box {}
+    foreach name {x_lo y_lo x_hi y_hi} {
+      set property [odb::dbDoubleProperty_find $block ${box_name}_$name]
+      if {$property eq "NULL"} {
+        fail "the floorplan keeps no box $box_name"
+      }
+      lappend box [ord::microns_to_dbu [$property getValue]]
+    }
+    lassign $box box_x_lo box_y_lo box_x_hi box_y_hi
+    set box_y_mid [expr {($box_y_lo + $box_y_hi) / 2}]
+
+    set group_insts {}
+    foreach inst [$block getInsts] {
+      if {[string match $pattern [string map {\\ ""} [$inst getName]]]} {
+        lappend group_insts $inst
+      }
+    }
+    set rows {}
+    foreach row [$block getRows] {
+      set row_box [$row getBBox]
+      if {[$row_box yMin] >= $box_y_lo && [$row_box yMax] <= $box_y_hi &&
+          [$row_box xMax] > $box_x_lo && [$row_box xMin] < $box_x_hi} {
+        lappend rows [list [expr {abs(([$row_box yMin] + [$row_box yMax]) / 2 - $box_y_mid)}] $row]
+      }
+    }
+    set rows [lsort -integer -index 0 $rows]
+
+    # Taps already stand in the rows.
+    set occupied [dict create]
+    foreach inst [$block getInsts] {
+      if {[$inst isFixed] && ![[$inst getMaster] isBlock]} {
+        set inst_box [$inst getBBox]
+        dict lappend occupied [$inst_box yMin] [list [$inst_box xMin] [$inst_box xMax]]
+      }
+    }
+
+    set placed 0
+    set used_rows {}
+    foreach entry $rows {
+      set row [lindex $entry 1]
+      set row_y [[$row getBBox] yMin]
+      set taken 0
+      foreach used $used_rows {
+        if {abs($used - $row_y) < 2 * [[$row getBBox] dy]} {
+          set taken 1
+        }
+      }
+      if {$taken} {
+        continue
+      }
+      lappend used_rows $row_y
+      set site_width [[$row getSite] getWidth]
+      set row_x_lo [[$row getBBox] xMin]
+      set x [expr {$row_x_lo + int(ceil(double(max($box_x_lo, $row_x_lo) - $row_x_lo) / $site_width)) * $site_width}]
+      set x_end [expr {min($box_x_hi, [[$row getBBox] xMax])}]
+      while {$placed < [llength $group_insts]} {
+        set inst [lindex $group_insts $placed]
+        set width [[$inst getMaster] getWidth]
+        set clear 0
+        while {!$clear} {
+          set clear 1
+          foreach span [expr {[dict exists $occupied $row_y] ? [dict get $occupied $row_y] : {}}] {
+            lassign $span span_lo span_hi
+            if {$x < $span_hi && $x + $width > $span_lo} {
+              set x [expr {$row_x_lo + int(ceil(double($span_hi - $row_x_lo) / $site_width)) * $site_width}]
+              set clear 0
+            }
+          }
+        }
+        if {$x + $width > $x_end} {
+          break
+        }
+        $inst setOrient [$row getOrient]
+        $inst setLocation $x $row_y
+        $inst setPlacementStatus FIRM
+        set x [expr {$x + int(ceil(double($width) / $site_width)) * $site_width}]
+        incr placed
+      }
+    }
+    if {$placed < [llength $group_insts] || $placed == 0} {
+      fail "$placed of [llength $group_insts] cells of $box_name fit their box"
+    }
+    puts "gpl: $placed cells of $box_name fixed in their box"
+  }
+}
+
+# =============================================================================
 # Port buffers and global placement
 # =============================================================================
 

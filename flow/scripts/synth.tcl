@@ -43,6 +43,15 @@ foreach module $blackbox_modules {
 
 # Assertions in the RTL are for simulation.
 yosys chformal -remove
+
+# Register copies that the floorplan needs apart, such as each slice's own
+# reset register, would be merged as equal registers. They are kept.
+if {[info exists kept_registers]} {
+  yosys proc
+  foreach pattern $kept_registers {
+    yosys setattr -set keep 1 w:$pattern %ci1 t:\$dff %i
+  }
+}
 yosys synth -top $top_module -flatten -noabc
 yosys splitnets
 

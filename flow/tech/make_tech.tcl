@@ -197,7 +197,7 @@ set cell_lefs {}
 foreach vt_tag $vt_tags {
   lappend cell_lefs $platform/lef/asap7sc7p5t_28_${vt_tag}_1x_220121a.lef
 }
-foreach path [concat $macro_lefs $macro_libs $cell_lefs] {
+foreach path [concat $macro_lefs $macro_libs $cell_lefs $platform/rcx_patterns.rules] {
   if {![file exists $path]} {
     error "missing platform file $path"
   }
@@ -219,4 +219,10 @@ lappend lines [format "%-18s %s" "set tracks_tcl" [list $output_dir/tracks.tcl]]
 lappend lines [format "%-18s %s" "set rc_tcl" [list $output_dir/rc.tcl]]
 lappend lines [format "%-18s %s" "set site" asap7sc7p5t]
 lappend lines [format "%-18s %s" "set klayout_tech" [list $platform/KLayout/asap7.lyt]]
+lappend lines [format "%-18s %s" "set rcx_rules" [list $platform/rcx_patterns.rules]]
+set cell_gds {}
+foreach vt_tag $vt_tags {
+  lappend cell_gds $platform/gds/asap7sc7p5t_28_${vt_tag}_220121a.gds
+}
+lappend lines [format "%-18s %s" "set cell_gds" [list $cell_gds]]
 write_text $output_dir/tech.tcl "[join $lines \n]\n"

@@ -43,6 +43,10 @@ set outline_step_y      2.16
 # turn down to the strip.
 set corridor_height     15.12
 
+# Registers fixed in a box that the floorplan keeps on the block: box name
+# and instance pattern
+set fixed_groups        {departing_stage u_dep_buffer.u_stage.*}
+
 # The core is inset by one row height on every side. The outer rails and their
 # vias then lie inside the die, and no rail end touches the edge, where pdngen
 # would make it a supply pin.
@@ -86,6 +90,26 @@ set strap_pitch         4.32
 
 # Offset of the first strap's centre from the die's west edge, on an M5 track.
 set strap_offset        1.068
+
+# =============================================================================
+# Clock tree and repair
+# =============================================================================
+# Margins are in ps. The hold margin covers the few ps by which flat timing
+# across the levels reads worse than the level alone.
+
+set clock_wire_layer       M5
+set clock_root_buffer      BUFx12f_ASAP7_75t_R
+set clock_cluster_diameter 40
+set sram_clock_buffer      BUFx6f_ASAP7_75t_R
+set cts_setup_margin       0
+set grt_setup_margin       0
+set hold_margin            10
+
+# =============================================================================
+# Detailed route
+# =============================================================================
+
+set route_iterations       64
 
 # =============================================================================
 # Scan

@@ -154,6 +154,24 @@ foreach row [$block getRows] {
 }
 
 # =============================================================================
+# Departing stage
+# =============================================================================
+# The stage that merges the departing words of lanes 0 and 1 must sit in
+# their channel, so that one word crosses to the departing buffer instead of
+# two. Left to itself, the placer puts it next to the buffer, and the placers
+# honour no inclusive region. The corridor's span in channel A is therefore
+# kept on the block, and the global placement stage fixes the stage's
+# registers there (fixed_groups). Only the registers carry names, and the
+# selection logic ahead of them follows them.
+
+set stage_box [list \
+  [expr {[lindex $column_x 0] + $column_width + $macro_halo_x}] [expr {$strip + $bank_height}] \
+  [expr {[lindex $column_x 1] - $macro_halo_x}] $term_y]
+foreach name {x_lo y_lo x_hi y_hi} value $stage_box {
+  odb::dbDoubleProperty_create $block departing_stage_$name $value
+}
+
+# =============================================================================
 # Rows and taps
 # =============================================================================
 

@@ -10,6 +10,9 @@ set top_module        tmu_top
 set blackbox_modules  {tmu_slice}
 set clock_period_ps   909
 
+# One reset register a slice, each placed beside its slice
+set kept_registers    {*slice_rst_n}
+
 # =============================================================================
 # Floorplan and routing
 # =============================================================================
@@ -65,7 +68,34 @@ set m8_pair_gap        1.0
 set m9_strap_width     3.6
 set m9_strap_pitch     10.0
 set stack_cut_pitch    0.078
+set stack_max_rows     2
 set m8_m9_cut_pitch    0.114
+
+# =============================================================================
+# Global route
+# =============================================================================
+
+set grt_adjustments   {M2 0.3 M3 0.3 M4 0.3 M5 0.3 M6 0.3 M7 0.3}
+
+# =============================================================================
+# Clock tree and repair
+# =============================================================================
+# Margins are in ps. The hold margin covers the few ps by which flat timing
+# across the levels reads worse than the level alone.
+
+set clock_wire_layer       M5
+set clock_root_buffer      BUFx12f_ASAP7_75t_R
+set clock_cluster_diameter 40
+set sram_clock_buffer      BUFx6f_ASAP7_75t_R
+set cts_setup_margin       0
+set grt_setup_margin       0
+set hold_margin            10
+
+# =============================================================================
+# Detailed route
+# =============================================================================
+
+set route_iterations       64
 
 # =============================================================================
 # Scan

@@ -54,17 +54,20 @@ add_pdn_stripe -grid core -layer M9 -width $m9_strap_width -pitch $m9_strap_pitc
 
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
-add_pdn_connect -grid core -layers {M5 M8} -cut_pitch $stack_cut_pitch
+add_pdn_connect -grid core -layers {M5 M8} -cut_pitch $stack_cut_pitch -max_rows $stack_max_rows
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch $m8_m9_cut_pitch
 
 # =============================================================================
 # Slices
 # =============================================================================
 # Via stacks join the slices' M5 supply pins to every M8 strap that crosses.
+# Over the slices M6 is the top's only west-east layer, and a stack as tall as
+# its M8 strap would close 31 M6 tracks at every M5 pin. Each stack is held
+# to a few rows of cuts (stack_max_rows).
 
 define_pdn_grid -name slices -macro -cells $slice_cells -voltage_domains CORE \
   -halo [lrepeat 4 $macro_halo]
-add_pdn_connect -grid slices -layers {M5 M8} -cut_pitch $stack_cut_pitch
+add_pdn_connect -grid slices -layers {M5 M8} -cut_pitch $stack_cut_pitch -max_rows $stack_max_rows
 
 # =============================================================================
 # Hash SRAM

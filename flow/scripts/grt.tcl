@@ -1,0 +1,103 @@
+# -----------------------------------------------------------------------------
+# grt.tcl : global route, repair on routed estimates and antennas
+# -----------------------------------------------------------------------------
+
+source [file join [file dirname [info script]] open.tcl]
+
+set stage_start [clock seconds]
+
+read_lefs
+read_libraries [list $setup_corner $hold_corner]
+read_db $build_dir/4_cts.odb
+setup_placement
+set_wire_rc -clock -layer $clock_wire_layer
+set ::clock_tree_built 1
+read_sdc_strict $sdc_file
+
+# =============================================================================
+# Layers and adjustments
+# =============================================================================
+# FastRoute closes the top routing layer over every macro that obstructs the
+# layer below it. A level with a guard layer gives the router that layer as
+# its top, with no capacity, so that the real top layer keeps its tracks over
+# the macros.
+
+set grt_top_layer $max_routing_layer
+if {[info exists grt_guard_layer]} {
+  set grt_top_layer $grt_guard_layer
+}
+set_routing_layers -signal $min_routing_layer-$grt_top_layer -clock M4-$grt_top_layer
+
+foreach {layer adjustment} $grt_adjustments {
+  set_global_routing_layer_adjustment $layer $adjustment
+}
+if {$grt_top_layer ne $max_routing_layer} {
+  set_global_routing_layer_adjustment $grt_top_layer 1.0
+}
+
+# =============================================================================
+# Global route
+# =============================================================================
+
+# A trial may go on with overflow (GRT_ALLOW_CONGESTION=1), to see the
+# detailed router's result, but never by default.
+set congestion_option {}
+if {[info exists env(GRT_ALLOW_CONGESTION)] && $env(GRT_ALLOW_CONGESTION) eq "1"} {
+  set congestion_option -allow_congestion
+}
+
+utl::teeStringBegin
+global_route -verbose -congestion_iterations 30 {*}$congestion_option \
+  -congestion_report_file $report_dir/grt_congestion.rpt
+set grt_log [utl::teeStringEnd]
+if {![regexp {Final congestion report:\n.*?\nTotal[^\n]*\n} $grt_log congestion]} {
+  fail "no congestion report from the global router"
+}
+
+estimate_parasitics -global_routing
+lassign [slack_ps $setup_corner max] routed_wns routed_tns
+puts [format "grt: setup WNS %.1f ps before repair" $routed_wns]
+
+# =============================================================================
+# Repair on routed estimates
+# =============================================================================
+
+set displacement {80 80}
+global_route -start_incremental
+repair_design
+repair_timing -setup -setup_margin $grt_setup_margin -repair_tns 100
+unset_dont_use $cells(hold_cells)
+repair_timing -hold -hold_margin $hold_margin -setup_margin $grt_setup_margin
+set_dont_use $cells(hold_cells)
+detailed_placement -max_displacement $displacement
+global_route -end_incremental {*}$congestion_option -congestion_report_file $report_dir/grt_congestion_repair.rpt
+global_connect
+
+# The kit's technology LEF has no antenna rules, so this finds nothing
+# unless the rules change. It is run so that a change is seen.
+check_antennas -report_file $report_dir/grt_antenna.txt
+
+# =============================================================================
+# Checks, database and reports
+# =============================================================================
+
+check_placement -verbose
+if {[check_scan_chains $scan_chains] > 0} {
+  fail "broken scan chains"
+}
+check_macros_and_supply
+
+write_db $build_dir/5_grt.odb
+write_guides $build_dir/5_grt.guide
+
+estimate_parasitics -global_routing
+write_stage_report $report_dir/grt.txt grt [expr {[clock seconds] - $stage_start}]
+set report [open $report_dir/grt.txt a]
+puts $report ""
+puts $report [string trimright $congestion]
+puts $report [format "%-22s %8.1f ps" setup_wns_before_repair $routed_wns]
+close $report
+report_checks -path_delay max -format full_clock_expanded -fields {slew cap fanout} \
+  -scenes $setup_corner -group_path_count 5 > $report_dir/grt_setup.txt
+report_checks -path_delay min -format full_clock_expanded -fields {slew cap fanout} \
+  -scenes $hold_corner -group_path_count 5 > $report_dir/grt_hold.txt

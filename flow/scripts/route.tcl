@@ -1,0 +1,63 @@
+# -----------------------------------------------------------------------------
+# route.tcl : filler cells and detailed route
+# -----------------------------------------------------------------------------
+
+source [file join [file dirname [info script]] open.tcl]
+
+set stage_start [clock seconds]
+
+read_lefs
+read_libraries [list $setup_corner $hold_corner]
+read_db $build_dir/5_grt.odb
+setup_placement
+set ::clock_tree_built 1
+read_sdc_strict $sdc_file
+
+# =============================================================================
+# Filler cells
+# =============================================================================
+# Fillers and decaps go in before the router, which then keeps its wires
+# clear of their shapes.
+
+filler_placement $cells(fill_cells)
+global_connect
+
+# =============================================================================
+# Detailed route
+# =============================================================================
+# The guard layer of global routing carries no guide, so the detailed router
+# is held to the level's own layers.
+
+set_thread_count $threads
+detailed_route \
+  -bottom_routing_layer $min_routing_layer \
+  -top_routing_layer $max_routing_layer \
+  -output_drc $report_dir/route_drc.rpt \
+  -droute_end_iter $route_iterations \
+  -or_seed 1 \
+  -verbose 1
+
+check_placement -verbose
+check_macros_and_supply
+
+write_db $build_dir/5_route.odb
+
+# =============================================================================
+# Reports
+# =============================================================================
+
+set violations 0
+if {[file exists $report_dir/route_drc.rpt]} {
+  set channel [open $report_dir/route_drc.rpt]
+  set violations [regexp -all -line {^\s*violation type:} [read $channel]]
+  close $channel
+}
+check_antennas -report_file $report_dir/route_antenna.txt
+
+# Timing of the routed level is reported by the final stage, after extraction.
+set report [open $report_dir/route.txt w]
+puts $report [format "%-22s %s" level $level]
+puts $report [format "%-22s %s" stage route]
+puts $report [format "%-22s %8d s" run_time [expr {[clock seconds] - $stage_start}]]
+puts $report [format "%-22s %8d" drc_violations $violations]
+close $report
