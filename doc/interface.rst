@@ -355,6 +355,15 @@ acknowledge. Register contents are kept. The core, the multicast and every
 
 After ``reg_rst_n`` rises, the first request is served normally.
 
+5.3 Power-up
+------------
+
+At power-up both resets must be low together, with both clocks running, for at
+least four ``reg_clk`` cycles before either of them rises. Both synchronizers
+assert on clock edges, so the register front end holds unknown values until its
+own reset has been sampled. A core that left reset before that could take such a
+value for a request and write a register.
+
 6 Rates
 =======
 

@@ -116,17 +116,19 @@ Plusargs                           Content
                                    ``reg_clk`` cycle after release; a ``start`` during the clear
 ``+test=reg_reset``                ``reg_rst_n`` alone falling 0.2 to 6.7 ns after ``rp_req`` of a ``FACE_Z_HI`` write, during a
                                    scan with arrivals and departures, then a read in the first ``reg_clk`` cycle after release
-``+test=full_node``                6,144 terms (the kept ones bonds), 30 departures in lanes 2 and 11 with 40 arrivals queued
-                                   before ``start``, 11 departures in lane 19 in the next step, two back-to-back arrivals with
-                                   one entry free, the next step's first position write with an arrival waiting, and a last
-                                   scan with ``dep_ready`` low in which slice 0 sends exactly 42 bonds on each link
+``+test=full_node``                6,144 terms (the kept ones bonds), 30 departures in lanes 2 and 20 with 40 arrivals queued
+                                   before ``start``, the later ones decided while kept bonds wait for those arrivals, 11
+                                   departures in lane 19 in the next step, two back-to-back arrivals with one entry free,
+                                   the next step's first position write with an arrival waiting, and a last scan with
+                                   ``dep_ready`` low in which slice 0 sends exactly 42 bonds on each link
 ``+test=hash_edges``               last position write, ``start`` and an arrival naming that atom on consecutive edges; arrivals
                                    accepted 8 to 1 cycles before the next step's first write and in its cycle; arrivals offered
                                    without a break across that write; two writes of one global ID and of one slot in a step
 ``+test=epoch_wrap``               ``EPOCH`` preset to 1,022, an atom written only at epoch 1 and one only at epoch 1,023, both
                                    looked up after the wrap, then the second written again in another slot
 ``+test=arbiter``                  the bank conflict of section 4.1 of the Torgau-TMU specification against a scan of the same
-                                   shape in which every lane owns a bank
+                                   shape in which every lane owns a bank, then two bursts of departing terms in every slice,
+                                   each against a scan of the same terms kept
 ``+test=traffic``                  gaps on ``arr_valid``, lookup misses and type-0 terms, a scan with ``dep_ready`` low that fills
                                    slice 0's x+ region, a second ``start`` and a position write during the scan, random
                                    ``dep_ready`` stalls, and the kept terms departing in the next step
@@ -137,8 +139,10 @@ Plusargs                           Content
 ``+test=registers +seed=2``        the same at another phase of ``reg_clk``
 =================================  ============================================================================================
 
-The twelve runs take about 36 s of processor time together under the sign-off
-tool's build. The workload run alone takes about a fifth of it.
+The twelve runs took 34.6 s and 36.7 s of processor time together in the last
+sign-off runs of the slice and the top, on a shared host, against the tool's
+guide of 40 s. The workload run alone takes about a fifth of it and the arbiter
+run about a tenth.
 
 2.1 Full links
 --------------
@@ -149,10 +153,34 @@ words. Only the moved atoms are written in that step. ``dep_ready`` is held low
 from ``start`` until 100 cycles after ``done``, so no region may keep a term,
 and a word placed in the wrong region overflows it and shows as a lost term.
 The bonds of each lane are read from a position bank of its own (banks 3, 2 and
-1), so the lanes decide faster than the departing buffer takes words, and
-decided outcomes wait in the lanes.
+1), so each lane decides a bond every two cycles. Lanes 0 and 1 then decide
+faster than the stage passes their words, and their decided outcomes wait in
+the lanes. Lane 2 gets every other write and keeps pace.
 
-2.2 Arbiter run
+2.2 Arrivals into a busy lane
+-----------------------------
+
+The last lane of a slice writes into the departing buffer directly, and the
+buffer alternates its writes between that lane and the stage, so a word of the
+last lane waits at most one cycle for the buffer (Torgau-TMU specification,
+section 4.2). A decided term of that lane waits longer only behind a kept term
+whose write-back waits for the term bank. The first scan of the full-node run
+builds this case in lane 2 of slices 0 and 6 (lanes 2 and 20).
+
+The lanes of both slices read their first 100 terms from position banks of
+their own, so each decides a bond every two cycles. Each kept bond takes a pop
+and a write-back, which leaves the term bank no free cycle. Lane 2 departs its
+first 14 terms and lane 20 its first six. The node is full, so the arrivals
+that take the freed entries go to these two lanes and are written while they
+keep bonds. The write-backs fall behind, and decided terms queue behind them.
+From term 18 on, every sixth term of these lanes is a bond that departs on link
+y+ (offset +1 in y only), six in lane 2 and four in lane 20. They are decided
+while kept bonds ahead of them wait, and each must leave with the offset it was
+decided with. Six terms apart, they pass through one entry of the lane's
+read-ahead buffer of six terms. The two lanes depart 30 terms in all, the
+number of freed entries that the arrival checks of the run expect.
+
+2.3 Arbiter run
 ---------------
 
 Each lane of every slice holds three terms of 2, 2 and 3 atoms (lanes 0 and 2
@@ -178,6 +206,62 @@ reference. The pattern scan must therefore take exactly as many cycles as the
 reference scan, measured by the bench and read from ``MIGRATE_CYCLES``. An
 arbiter that gives bank 0 to lane A in the third cycle stalls lane B once and
 makes the scan one cycle longer.
+
+2.4 Departing bursts
+--------------------
+
+After the pattern scan the arbiter run empties the lanes and loads two bursts
+of 24 terms a lane into every slice, listed in the following table. Lanes 0, 1
+and 2 of a slice read only position banks 3, 2 and 1, so no lane waits for a
+bank. Each term of a lane departs on the link after that of the term before it,
+so a link region of a slice receives at most 12 words of a burst and never
+fills. Each burst is scanned twice, first with faces that keep every term and
+then with the box faces of the run, in which the terms depart.
+
+=============  =============================  ==============================  =============
+Burst          Lanes 0 and 1                  Lane 2                          Words a slice
+=============  =============================  ==============================  =============
+all lanes      24 departing bonds each        24 departing dihedrals          72
+staged lanes   24 departing bonds each        24 bonds inside the box, kept   48
+=============  =============================  ==============================  =============
+
+The interface specification gives no rate for the writes into a departing
+buffer. Its rates for ``dep_*`` bound only the drain, which the scan does not
+wait for. The bound of the bursts therefore rests on the rates of section 4.2 of
+the Torgau-TMU specification, together with the scan rate of one atom per lane
+per cycle (interface specification, section 6). With a bank of its own, lanes 0
+and 1 each decide a bond every two cycles and lane 2 a dihedral every four.
+
+* Staged lanes. Lanes 0 and 1 together offer one word a cycle, and lane 2
+  offers none. The buffer then writes the stage's word in every cycle in which
+  the stage holds one, and the stage takes the next word in the same cycle, so
+  the stage passes one word a cycle, as fast as the two lanes decide.
+* All lanes. Lane 2 offers one word in four cycles. The stage and lane 2
+  alternate when both wait, so every word of lane 2 is written within one
+  cycle, and the stage gets at least three writes in four. The 48 words of
+  lanes 0 and 1 then need at most 64 cycles of writes, fewer than the 96 reads
+  of lane 2, which set the length of the scan as they do when the terms are
+  kept.
+
+In neither burst does a wait build up in a lane, so the departing scan must end
+within four cycles of the kept scan of the same terms (``a_departure_rate``).
+The four cycles cover the last words of lanes 0 and 1, which are decided in the
+same cycle. The model must also list exactly the planned departures
+(``a_burst_shape``), and every word is matched as in the other scans.
+
+A stage that takes a word only when it is empty passes at most one word in two
+cycles, which makes the staged-lanes burst about 48 cycles longer. A buffer that
+gives the write to a full stage every time holds lane 2 back for the 48 cycles
+that lanes 0 and 1 need, of which lane 2 can use only a few for reads ahead, so
+the all-lanes burst grows by tens of cycles. The scans of the present design are
+listed in the following table.
+
+=============  ====================  =======================
+Burst          Kept scan (cycles)    Departing scan (cycles)
+=============  ====================  =======================
+all lanes      114                   114
+staged lanes   66                    67
+=============  ====================  =======================
 
 3 Checks
 ========
@@ -218,8 +302,9 @@ The tests add checks at rest: every register read against the model
 (``a_arrivals_stored``), ``MIGRATE_CYCLES`` exactly one less than the bench's
 count of edges from ``start`` to ``done`` (``a_migrate_cycles_register``,
 section 4 of the interface specification), and the run-specific checks named in the runs, such as
-``a_maximum_matching``, ``a_read_across_reset``, ``a_write_old_or_new``,
-``a_wrap_clear`` and ``a_term_balance``.
+``a_maximum_matching``, ``a_departure_rate``, ``a_burst_shape``,
+``a_read_across_reset``, ``a_write_old_or_new``, ``a_wrap_clear`` and
+``a_term_balance``.
 
 4 Pass criteria
 ===============
@@ -260,7 +345,8 @@ The following items are outside the bench.
 * A ``start`` during the drain phase, whose window the bench cannot place.
 * The order in which a slice drains its link regions and the cycles a scan
   takes, which the specification leaves free. Only the relation between
-  ``done`` and ``MIGRATE_CYCLES`` is checked.
+  ``done`` and ``MIGRATE_CYCLES`` is checked, and the bursts of the arbiter run
+  are held to the kept scans of the same terms (section 2.4).
 * The lane of each arrival placed while the node is full. Only the counts per
   lane are checked then.
 * Which terms of an overflowing region are kept. The bench checks that every
@@ -268,3 +354,136 @@ The following items are outside the bench.
 * An arrival taken after ``start`` but written before the slices begin the
   scan. The tests offer such arrivals only when they cannot be stored before
   departures free entries.
+
+7 Coverage
+==========
+
+The sign-off coverage check counts the RTL lines and branches reached over all
+twelve runs. A branch is each arm of an ``if`` or ``?:`` and each case item. Each
+level must reach 90% of its lines and 90% of its branches. The slice is measured
+where it stands in the top-level testbench, as ``dut.g_slice[0].u_slice``, and
+at the top the instances of a module are counted together. Code that no input
+can reach may be excluded in the level's sign-off configuration, with a written
+reason. The bench is at the tool's limit of twelve runs, so a new case must
+extend one of the existing runs.
+
+7.1 Figures
+-----------
+
+The figures reached are listed in the following table. The first two rows were
+measured before the departing-word stage was added to the departing buffer, the
+next two with it, and the last two after the cases of sections 2.2 and 2.4 were
+added and the lane's head outcome was given a reset, which adds two lines and
+one branch. All twelve runs passed in every run that repeated the bench, with
+29.7 s (top) and 30.6 s (slice) of simulation before the new cases and 36.7 s
+(top) after them.
+
+=====  ================================  ======================================  ======================  ==================
+Level  Output folder                     Checks                                  Lines                   Branches
+=====  ================================  ======================================  ======================  ==================
+top    ``build/signoff/cov_top``         lock, design, coverage                  99.6% (1,056 of 1,060)  98.5% (406 of 412)
+slice  ``build/signoff/cov_slice``       lock, design, coverage                  99.6% (472 of 474)      97.1% (166 of 171)
+top    ``build/signoff/cov_top_all``     lock, design, bench, coverage           100% (1,078 of 1,078)   99.3% (420 of 423)
+slice  ``build/signoff/cov_slice_all``   lock, design, bench, coverage           100% (494 of 494)       98.4% (180 of 183)
+top    ``build/signoff/mut_top``         lock, design, bench, mutants, coverage  100% (1,080 of 1,080)   99.3% (421 of 424)
+slice  ``build/signoff/mut_slice_cov``   coverage                                100% (496 of 496)       98.4% (181 of 184)
+=====  ================================  ======================================  ======================  ==================
+
+Both levels met the limit before any change, so no run was added. The case in
+which both words of a slice's arrival buffer wait for their lanes was missed
+in the first two runs and reached in all later ones. It depends on the timing
+of departures, so it can be lost again when the departing buffer changes.
+
+7.2 Exclusions
+--------------
+
+The only exclusion is given in the following table. It is in the top's sign-off
+configuration and applies to the runs in ``build/signoff/cov_top_all`` and
+``build/signoff/mut_top``.
+
+=====  ============  ==================  ==========================================================
+Level  Module        Code                Reason
+=====  ============  ==================  ==========================================================
+top    ``tmu_ctrl``  ``default`` arm of  the phase register is only ever loaded with codes 0 to 4,
+                     the phase case      so no input reaches the recovery arm for codes 5 to 7
+=====  ============  ==================  ==========================================================
+
+7.3 Points not reached
+----------------------
+
+The branches that the runs do not reach, and that are not excluded, are listed
+in the following table. They are the same at both levels.
+
+========================================  ===================================================================
+Branch                                    Cause
+========================================  ===================================================================
+``tmu_reset_sync``, ``test_mode`` arm of  test mode is outside the bench (section 6). The arms can be reached
+``ports_open`` and of ``reset_n``         from the ``test_mode`` pin, so they are not excluded
+``tmu_dep_buffer``, high beat held        the top returns a slice's drain credits as consecutive pulses, two
+without a drain credit                    for each word, so the slice always has a credit for the high beat.
+                                          The slice's ports allow other credit timing, so the arm is not
+                                          excluded
+========================================  ===================================================================
+
+8 Mutants
+=========
+
+The sign-off mutant check changes one bit of the RTL at a time and repeats the
+twelve runs for each change. It draws 30 mutants over all modules and 20 more
+in control logic, and the runs must catch 26 and 14 of them. The slice's
+mutants are drawn in the module ``tmu_slice``, so each one is present in all
+eight slices of the top-level bench. The top's mutants are drawn in single
+instances. The results are listed in the following table. The first row of each
+level was measured before the cases of sections 2.2 and 2.4 were added.
+
+=====  ==========================================  =========================  ==============
+Level  Output folder                               All                        Control
+=====  ==========================================  =========================  ==============
+slice  ``build/signoff/rtl_stage_mutants``         25 of 30 (83%)             17 of 20 (85%)
+slice  ``build/signoff/mut_slice``                 27 of 30 (90%)             18 of 20 (90%)
+top    ``build/signoff/rtl_stage_mutants_top``     28 of 30 (93%)             19 of 20 (95%)
+top    ``build/signoff/mut_top``                   29 of 30 (97%)             19 of 20 (95%)
+=====  ==========================================  =========================  ==============
+
+The new cases catch the mutants in the following table.
+
+=====  ====================================================================  ===========  =========
+Level  Mutant                                                                Case         Run
+=====  ====================================================================  ===========  =========
+slice  ``tmu_dep_buffer`` line 106, the stage takes a word only when empty   section 2.4  arbiter
+slice  ``tmu_dep_buffer`` line 115, the direct lane is never favoured        section 2.4  arbiter
+slice  ``tmu_lane`` line 348, bit 2 of a held outcome of lane 2 lost         section 2.2  full_node
+top    ``tmu_lane`` line 76, the decision index of lane 20 wraps after 5     section 2.2  full_node
+=====  ====================================================================  ===========  =========
+
+8.1 Survivors
+-------------
+
+The mutants that survive are listed in the following table with the reason.
+None of them changes a word, a count or a register value that the interface
+specification fixes.
+
+=====  ======================================  ==========================================================================
+Level  Mutant                                  Reason
+=====  ======================================  ==========================================================================
+slice  ``tmu_lane`` line 467, ``read_set_q``   not observable. The set bit selects both the box register that is written
+       of lane 1 inverted                      and the one that is read, so the two registers swap for every term and
+                                               no result changes
+slice  ``tmu_dep_buffer`` line 247, bit 0 of   not observable through the top. The state changes only while the high
+       the held drain state inverted           beat waits without a drain credit, which the top never causes
+                                               (section 7.3). Other credit timing at the slice's ports would show it
+slice  ``tmu_dep_buffer`` lines 182 and 184,   observable only as the order of the words on ``dep_*``, which the
+       the drain takes the lowest or the last  interface specification leaves free (section 6). No word is lost or
+       used region instead of the rotation     changed, and a region fills only with more than 42 words due, which the
+                                               model accepts as kept in any order
+slice  ``tmu_lane`` line 275, lane 1 always    observable only as scan time. Arrivals then go before kept write-backs
+       prefers an arrival to a write-back      in lane 1. No specification says how the term bank shares its port
+                                               between them, and arrivals come at most one in two cycles, so a
+                                               write-back waits at most a cycle for each
+top    ``tmu_dep_merge``, reset value of one   not observable. The extra credit pulse leaves the top in the first
+       slice's owed credits set to 1           cycle after the reset, while the slice is still in its own reset, which
+                                               restores its four drain credits
+top    ``tmu_lane`` line 237, lane 9 always    observable only as the time of an arrival's store, which the interface
+       prefers a write-back to an arrival      specification leaves free (section 3.3). The arrival is written in the
+                                               first cycle in which no pop or write-back waits
+=====  ======================================  ==========================================================================

@@ -1360,6 +1360,8 @@ module tmu_tb;
     int                mover_second[$];
     int                mover_third[$];
     int                mover_fill[QUEUE_ARRAY][$];
+    int                own_atoms[QUEUE_ARRAY][$];
+    int                mover_late[$];
     int                directions[LINKS][3];
     int                accepted;
     int                load_cycles;
@@ -1370,29 +1372,43 @@ module tmu_tb;
     for (int lane = 0; lane < LANES; lane++)
       for (int link = 0; link < LINKS; link++)
         scene.reserve_bank(2, POS_BANKS - 1 - lane, mover_fill[lane * LINKS + link]);
+    for (int lane = 0; lane < LANES; lane++)
+      scene.reserve_bank(4, POS_BANKS - 1 - lane, own_atoms[lane]);
+    scene.reserve_bank(2, POS_BANKS - 1 - (LANES - 1), mover_late);
     power_up();
     multicast_load = 60;
     set_faces(scene.face);
     write_all_positions(1);
     run_scan();
 
-    // Departures in lanes 2 and 11 first, then lane 19, then lane 5, and at
+    // Departures in lanes 2 and 20 first, then lane 19, then lane 5, and at
     // last 14 bonds a link from every lane of slice 0. Each of these lanes
     // reads its last bonds from a bank of its own, so they decide faster than
     // the departing buffer takes words. The kept terms are bonds, which
     // halves the time to fill the node.
+    //
+    // The lanes of slices 0 and 6 also read their first 120 terms from their
+    // own banks. Lanes 2 and 20 then keep a bond every two cycles, and the pop
+    // and the write-back of each fill the term bank port, so the arrivals for
+    // their first free entries make the kept bonds wait. Their later
+    // departures, every sixth term from 18 on, are decided while kept bonds
+    // ahead of them still wait.
     for (int lane = 0; lane < LANES_TOTAL; lane++)
       for (int index = 0; index < TERM_DEPTH; index++) begin
         int atoms;
         atoms = random.range(2, 4);
-        if (lane == 2 && index < 20 || lane == 11 && index < 10)
+        if (lane == 2 && index < 14 || lane == 20 && index < 6)
           lane_words[lane].push_back(scene.depart_term(atoms, random.range(0, LINKS - 1)));
+        else if ((lane == 2 && index < 54 || lane == 20 && index < 42) && index >= 18 && index % 6 == 0)
+          lane_words[lane].push_back(scene.pool_term(mover_late, 2));
         else if (lane == 19 && index >= 100 && index < 111)
           lane_words[lane].push_back(scene.pool_term(mover_second, atoms));
         else if (lane == 5 && index >= 200 && index < 205)
           lane_words[lane].push_back(scene.pool_term(mover_third, atoms));
         else if (lane < LANES && index >= 120 && index < 120 + 2 * REGION_DEPTH)
           lane_words[lane].push_back(scene.pool_term(mover_fill[lane * LINKS + (index + lane) % LINKS], 2));
+        else if ((lane < LANES || lane / LANES == 6) && index < 120)
+          lane_words[lane].push_back(scene.pool_term(own_atoms[lane % LANES], 2));
         else
           lane_words[lane].push_back(scene.keep_term(2));
       end
@@ -1407,6 +1423,7 @@ module tmu_tb;
     queue_arrivals(queued);
     wait_ticks(200);
     check(arrivals_accepted == accepted, "a_full_node_refuses", "arrival accepted by a full node");
+    scene.move(mover_late, 0, 1, 0);
     all_positions(positions);
     write_positions(positions, load_cycles);
     run_scan();
@@ -1716,6 +1733,100 @@ module tmu_tb;
     interleave(lane_words, words);
   endfunction
 
+  // Departing bursts. Lanes 0, 1 and 2 of every slice read only banks 3, 2
+  // and 1, so no lane waits for a position bank, and each link region of a
+  // slice receives at most 12 words of a burst.
+  localparam int BURST_TERMS   = 24;
+  localparam int BURST_ADDRESS = 160;
+  localparam int BURST_SLACK   = 4;
+  localparam int BURST_INSIDE  = LINKS;
+
+  typedef enum int {
+    BURST_ALL_LANES,
+    BURST_STAGED_LANES
+  } burst_e;
+
+  function automatic string burst_name(input burst_e shape);
+    return shape == BURST_ALL_LANES ? "all-lanes" : "staged-lanes";
+  endfunction
+
+  // Four addresses of each bank for every link, and four for the inside.
+  function automatic int burst_slot(input int group, input int bank, input int atom);
+    return (BURST_ADDRESS + 4 * group + atom) * POS_BANKS + bank;
+  endfunction
+
+  function automatic void burst_positions(ref int used[$]);
+    int directions[LINKS][3];
+    int slots[$];
+    directions = '{'{-1, -1, 1}, '{1, 1, -1}, '{0, -1, 1}, '{0, 1, -1}, '{0, 0, -1}, '{0, 0, 1}};
+    for (int group = 0; group <= BURST_INSIDE; group++) begin
+      slots.delete();
+      for (int bank = 1; bank < POS_BANKS; bank++)
+        for (int atom = 0; atom < 4; atom++)
+          slots.push_back(burst_slot(group, bank, atom));
+      if (group == BURST_INSIDE)
+        scene.scatter(slots);
+      else
+        scene.move(slots, directions[group][0], directions[group][1], directions[group][2]);
+      foreach (slots[index])
+        used.push_back(slots[index]);
+    end
+  endfunction
+
+  // Lanes 0 and 1 hold departing bonds. Lane 2 holds departing dihedrals,
+  // or bonds inside the box that stay.
+  function automatic void burst_terms(input burst_e shape, output logic [TERM_W-1:0] words[$]);
+    int                own_bank[3];
+    logic [TERM_W-1:0] lane_words[QUEUE_ARRAY][$];
+    own_bank = '{3, 2, 1};
+    for (int lane = 0; lane < LANES_TOTAL; lane++)
+      for (int index = 0; index < BURST_TERMS; index++) begin
+        int slots[$];
+        int role;
+        int group;
+        int atoms;
+        role = lane % LANES;
+        group = (index + lane) % LINKS;
+        atoms = 2;
+        if (role == LANES - 1 && shape == BURST_ALL_LANES)
+          atoms = 4;
+        else if (role == LANES - 1)
+          group = BURST_INSIDE;
+        for (int atom = 0; atom < atoms; atom++)
+          slots.push_back(burst_slot(group, own_bank[role], atom));
+        lane_words[lane].push_back(scene.term_from_slots(slots, scene.type_for(atoms)));
+      end
+    interleave(lane_words, words);
+  endfunction
+
+  // The same terms are scanned kept and then departing. The write rates of
+  // the departing buffer keep pace with the lanes in both shapes, so only
+  // the last words in flight may make the departing scan longer.
+  task automatic burst_scan(input burst_e shape, input int keep_all[6]);
+    logic [TERM_W-1:0] words[$];
+    int                departures;
+    int                kept_cycles;
+    int                burst_cycles;
+    burst_terms(shape, words);
+    departures = SLICES * BURST_TERMS * (shape == BURST_ALL_LANES ? LANES : LANES - 1);
+    load_terms(words);
+    check_lanes();
+    set_faces(keep_all);
+    run_scan();
+    kept_cycles = migrate_cycles;
+    set_faces(scene.face);
+    run_scan();
+    burst_cycles = migrate_cycles;
+    $display("%s burst: kept %0d cycles, departing %0d cycles", burst_name(shape), kept_cycles, burst_cycles);
+    check(model.scan_departures == departures, "a_burst_shape",
+          $sformatf("%0d departures, %0d planned", model.scan_departures, departures));
+    check(burst_cycles <= kept_cycles + BURST_SLACK, "a_departure_rate",
+          $sformatf("%s burst took %0d cycles, the same terms kept %0d", burst_name(shape), burst_cycles, kept_cycles));
+    check_migrate_register();
+    settle_departures();
+    check_lanes();
+  endtask
+
   task automatic test_arbiter();
     logic [PW_W-1:0]   words[$];
     logic [TERM_W-1:0] reference[$];
@@ -1737,6 +1848,7 @@ module tmu_tb;
     arbiter_terms(0, 4, used, reference);
     arbiter_terms(1, 80, used, pattern);
     scene.scatter(used);
+    burst_positions(used);
     foreach (used[index])
       words.push_back(scene.position_word(used[index]));
     write_positions(words, load_cycles);
@@ -1772,6 +1884,15 @@ module tmu_tb;
           "a_migrate_cycles_register", "MIGRATE_CYCLES is not one less than the edges from start to done");
     check_counters();
     figure("arbiter_cycles", pattern_cycles);
+
+    // departing bursts once the pattern terms have left
+    set_faces(leave_all);
+    run_scan();
+    settle_departures();
+    check_lanes();
+    burst_scan(BURST_ALL_LANES, keep_all);
+    burst_scan(BURST_STAGED_LANES, keep_all);
+    check_counters();
   endtask
 
   // ===========================================================================
