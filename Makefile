@@ -52,6 +52,7 @@ $(TECH)/tech.tcl: $(TECH)/tech.stamp
 SLICE_VIEWS   := $(FLOW)/tmu_slice/views
 VIEWS_tmu_top := $(SLICE_VIEWS)/tmu_slice.lef \
                  $(foreach corner,SS TT FF,$(SLICE_VIEWS)/tmu_slice_$(corner).lib)
+GDS_tmu_top   := $(FLOW)/tmu_slice/6_final.gds
 
 define level_rules
 
@@ -107,6 +108,50 @@ $(FLOW)/$(1)/4_place.odb: $(FLOW)/$(1)/4_place.stamp
 	LEVEL=$(1) PICTURE_DB=$$@ PICTURE_PNG=$(FLOW)/$(1)/reports/place.png QT_QPA_PLATFORM=offscreen \
 	  $$(OPENROAD) -log $(FLOW)/$(1)/logs/4_place_picture.log flow/scripts/picture.tcl
 
+.PHONY: cts-$(1) grt-$(1) route-$(1) final-$(1) gds-$(1)
+cts-$(1):   $(FLOW)/$(1)/4_cts.odb
+grt-$(1):   $(FLOW)/$(1)/5_grt.odb
+route-$(1): $(FLOW)/$(1)/5_route.odb
+final-$(1): $(FLOW)/$(1)/6_final.odb
+gds-$(1):   $(FLOW)/$(1)/6_final.gds
+
+$(FLOW)/$(1)/4_cts.stamp: flow/scripts/cts.tcl flow/scripts/open.tcl $$(CONFIG_$(1)) $$(SDC_$(1)) \
+    $(TECH)/rc.tcl $$(VIEWS_$(1)) $(FLOW)/$(1)/4_place.odb FORCE
+	@$$(STAMP) $$@ $$(filter-out FORCE,$$^)
+
+$(FLOW)/$(1)/4_cts.odb: $(FLOW)/$(1)/4_cts.stamp
+	LEVEL=$(1) $$(OPENROAD) -log $(FLOW)/$(1)/logs/4_cts.log flow/scripts/cts.tcl
+
+$(FLOW)/$(1)/5_grt.stamp: flow/scripts/grt.tcl flow/scripts/open.tcl $$(CONFIG_$(1)) $$(SDC_$(1)) \
+    $(TECH)/rc.tcl $$(VIEWS_$(1)) $(FLOW)/$(1)/4_cts.odb FORCE
+	@$$(STAMP) $$@ $$(filter-out FORCE,$$^)
+
+$(FLOW)/$(1)/5_grt.odb: $(FLOW)/$(1)/5_grt.stamp
+	LEVEL=$(1) $$(OPENROAD) -log $(FLOW)/$(1)/logs/5_grt.log flow/scripts/grt.tcl
+
+$(FLOW)/$(1)/5_route.stamp: flow/scripts/route.tcl flow/scripts/open.tcl $$(CONFIG_$(1)) $$(SDC_$(1)) \
+    $$(VIEWS_$(1)) $(FLOW)/$(1)/5_grt.odb FORCE
+	@$$(STAMP) $$@ $$(filter-out FORCE,$$^)
+
+$(FLOW)/$(1)/5_route.odb: $(FLOW)/$(1)/5_route.stamp
+	LEVEL=$(1) $$(OPENROAD) -log $(FLOW)/$(1)/logs/5_route.log flow/scripts/route.tcl
+
+$(FLOW)/$(1)/6_final.stamp: flow/scripts/final.tcl flow/scripts/open.tcl flow/scripts/picture.tcl \
+    $$(CONFIG_$(1)) $$(SDC_$(1)) $(TECH)/rc.tcl $$(VIEWS_$(1)) $(FLOW)/$(1)/5_route.odb FORCE
+	@$$(STAMP) $$@ $$(filter-out FORCE,$$^)
+
+$(FLOW)/$(1)/6_final.odb: $(FLOW)/$(1)/6_final.stamp
+	LEVEL=$(1) $$(OPENROAD) -log $(FLOW)/$(1)/logs/6_final.log flow/scripts/final.tcl
+	LEVEL=$(1) PICTURE_DB=$$@ PICTURE_PNG=$(FLOW)/$(1)/reports/final.png QT_QPA_PLATFORM=offscreen \
+	  $$(OPENROAD) -log $(FLOW)/$(1)/logs/6_final_picture.log flow/scripts/picture.tcl
+
+$(FLOW)/$(1)/6_final.gds.stamp: flow/scripts/gds.tcl $$(CONFIG_$(1)) $$(GDS_$(1)) \
+    $(FLOW)/$(1)/6_final.odb FORCE
+	@$$(STAMP) $$@ $$(filter-out FORCE,$$^)
+
+$(FLOW)/$(1)/6_final.gds: $(FLOW)/$(1)/6_final.gds.stamp
+	LEVEL=$(1) tclsh flow/scripts/gds.tcl > $(FLOW)/$(1)/logs/6_gds.log 2>&1
+
 endef
 
 $(foreach level,$(LEVELS),$(eval $(call level_rules,$(level))))
@@ -114,10 +159,10 @@ $(foreach level,$(LEVELS),$(eval $(call level_rules,$(level))))
 # =============================================================================
 # Slice views for the top
 # =============================================================================
-# Views from the placed slice are estimates. The routed slice will rewrite
-# them from its final database (VIEW_SOURCE).
+# Views come from the routed slice. An earlier stage (VIEW_SOURCE=4_cts)
+# lets the top start ahead of it, with estimated wires.
 
-VIEW_SOURCE ?= 4_place
+VIEW_SOURCE ?= 6_final
 
 .PHONY: views-tmu_slice
 views-tmu_slice: $(VIEWS_tmu_top)
@@ -163,9 +208,9 @@ test-check-floorplan: $(FLOW)/tmu_slice/4_gpl.odb
 # Function first, then the slice to global placement, the constraints of
 # both levels and the slice floorplan. Each step stops the target on failure.
 ci:
-	$(SIGNOFF) signoff/tmu_slice.toml --only lock,design,bench,mutants \
+	$(SIGNOFF) signoff/tmu_slice.toml --only lock,design,bench,mutants,coverage \
 	  --out build/signoff/ci_slice_function -j $(THREADS)
-	$(SIGNOFF) signoff/tmu_top.toml --only lock,design,bench,mutants \
+	$(SIGNOFF) signoff/tmu_top.toml --only lock,design,bench,mutants,coverage \
 	  --out build/signoff/ci_top_function -j $(THREADS)
 	$(MAKE) gpl-tmu_slice
 	$(SIGNOFF) signoff/tmu_slice.toml --early $(FLOW)/tmu_slice/4_gpl.odb \
@@ -175,6 +220,50 @@ ci:
 	  --out build/signoff/ci_top_early -j $(THREADS)
 	$(MAKE) check-floorplan
 	$(MAKE) test-check-floorplan
+
+# =============================================================================
+# Own checks
+# =============================================================================
+# What the sign-off command does not measure: scan shift, unknown outputs
+# after reset, cell counts and SLVT share.
+
+include scripts/checks.mk
+
+.PHONY: own-checks
+own-checks:
+	status=0; \
+	$(MAKE) check-scan || status=1; \
+	$(MAKE) check-xprop || status=1; \
+	$(MAKE) check-cells || status=1; \
+	exit $$status
+
+# =============================================================================
+# Sign-off
+# =============================================================================
+# The slice's IR run is fed where the top's M8 straps cross it, and the top's
+# at its bumps. Both sets of feed points come from the top's power grid and
+# are committed, since the configurations include them.
+
+.PHONY: ir-sources signoff-tmu_slice signoff-tmu_top signoff
+
+ir-sources: $(FLOW)/tmu_top/3_pdn.odb
+	LEVEL=tmu_top DB=$< SLICE_OUT=signoff/tmu_slice.ir.toml TOP_OUT=signoff/tmu_top.ir.toml \
+	  $(OPENROAD) -log $(FLOW)/tmu_top/logs/ir_sources.log scripts/ir_sources.tcl
+
+signoff-tmu_slice: $(FLOW)/tmu_slice/6_final.gds ir-sources
+	$(SIGNOFF) signoff/tmu_slice.toml -j $(THREADS)
+
+signoff-tmu_top: $(FLOW)/tmu_top/6_final.gds ir-sources
+	$(SIGNOFF) signoff/tmu_top.toml -j $(THREADS)
+
+# Every level and every own check runs, and the target fails at the end if
+# any of them failed.
+signoff:
+	status=0; \
+	$(MAKE) signoff-tmu_slice || status=1; \
+	$(MAKE) signoff-tmu_top || status=1; \
+	$(MAKE) own-checks || status=1; \
+	exit $$status
 
 # =============================================================================
 # Housekeeping

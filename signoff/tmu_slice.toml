@@ -1,7 +1,7 @@
 # -----------------------------------------------------------------------------
 # tmu_slice.toml : sign-off configuration of the slice
 # -----------------------------------------------------------------------------
-include = "signoff/tmu_slice.limits.toml"
+include = ["signoff/tmu_slice.limits.toml", "signoff/tmu_slice.ir.toml"]
 design  = "designs/tmu_slice.json"
 patience = 3
 

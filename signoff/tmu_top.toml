@@ -1,7 +1,7 @@
 # -----------------------------------------------------------------------------
 # tmu_top.toml : sign-off configuration of the top level
 # -----------------------------------------------------------------------------
-include = "signoff/tmu_top.limits.toml"
+include = ["signoff/tmu_top.limits.toml", "signoff/tmu_top.ir.toml"]
 design  = "designs/tmu_top.json"
 patience = 4
 
@@ -88,3 +88,11 @@ reason = "scan flops are swapped in and stitched by location after global placem
 # =============================================================================
 [power]
 macro_mw.fakeram7_2048x39 = 2.0
+
+# =============================================================================
+# Coverage exclusions
+# =============================================================================
+[[coverage.exclude]]
+module = "tmu_ctrl"
+text   = ["default: begin"]
+reason = "the phase register is only ever loaded with codes 0 to 4, so no input reaches the recovery arm for codes 5 to 7"
