@@ -225,9 +225,11 @@ ci:
 # Own checks
 # =============================================================================
 # What the sign-off command does not measure: scan shift, unknown outputs
-# after reset, cell counts and SLVT share.
+# after reset, cell counts and SLVT share, flat timing across the levels, the
+# layer RC table, stage margins, utilization, channels and port-register skew.
 
 include scripts/checks.mk
+include scripts/timing_checks.mk
 
 .PHONY: own-checks
 own-checks:
@@ -235,6 +237,7 @@ own-checks:
 	$(MAKE) check-scan || status=1; \
 	$(MAKE) check-xprop || status=1; \
 	$(MAKE) check-cells || status=1; \
+	$(MAKE) timing-checks || status=1; \
 	exit $$status
 
 # =============================================================================

@@ -26,12 +26,10 @@ global_connect
 # Detailed route
 # =============================================================================
 # The guard layer of global routing carries no guide, so the detailed router
-# is held to the level's own layers.
+# is held to the level's own layers (set_routing_layers above).
 
 set_thread_count $threads
 detailed_route \
-  -bottom_routing_layer $min_routing_layer \
-  -top_routing_layer $max_routing_layer \
   -output_drc $report_dir/route_drc.rpt \
   -droute_end_iter $route_iterations \
   -or_seed 1 \
