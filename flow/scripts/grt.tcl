@@ -39,6 +39,15 @@ if {$grt_top_layer ne $max_routing_layer} {
 # Global route
 # =============================================================================
 
+# The tree's root nets carry a double-spacing rule. Where overflow is left,
+# FastRoute drops such rules net by net and starts all its iterations again,
+# which took several hours on the slice, so the rules are dropped here.
+foreach net [[ord::get_db_block] getNets] {
+  if {[$net getNonDefaultRule] ne "NULL"} {
+    $net setNonDefaultRule NULL
+  }
+}
+
 # A trial may go on with overflow (GRT_ALLOW_CONGESTION=1), to see the
 # detailed router's result, but never by default.
 set congestion_option {}
@@ -62,15 +71,20 @@ puts [format "grt: setup WNS %.1f ps before repair" $routed_wns]
 # Repair on routed estimates
 # =============================================================================
 
-set displacement {80 80}
-global_route -start_incremental
-repair_design
-repair_timing -setup -setup_margin $grt_setup_margin -repair_tns 100
-unset_dont_use $cells(hold_cells)
-repair_timing -hold -hold_margin $hold_margin -setup_margin $grt_setup_margin
-set_dont_use $cells(hold_cells)
-detailed_placement -max_displacement $displacement
-global_route -end_incremental {*}$congestion_option -congestion_report_file $report_dir/grt_congestion_repair.rpt
+# With overflow left, repair_design on the detoured wires ran for over half
+# an hour without finishing a pass on the slice. A trial with overflow can
+# therefore skip the repair (GRT_REPAIR=0) and go to the detailed router.
+if {![info exists env(GRT_REPAIR)] || $env(GRT_REPAIR) ne "0"} {
+  set displacement {80 80}
+  global_route -start_incremental
+  repair_design
+  repair_timing -setup -setup_margin $grt_setup_margin -repair_tns 100
+  unset_dont_use $cells(hold_cells)
+  repair_timing -hold -hold_margin $hold_margin -setup_margin $grt_setup_margin
+  set_dont_use $cells(hold_cells)
+  detailed_placement -max_displacement $displacement
+  global_route -end_incremental {*}$congestion_option -congestion_report_file $report_dir/grt_congestion_repair.rpt
+}
 global_connect
 
 # The kit's technology LEF has no antenna rules, so this finds nothing

@@ -19,7 +19,18 @@ read_sdc_strict $sdc_file
 # Fillers and decaps go in before the router, which then keeps its wires
 # clear of their shapes.
 
-filler_placement $cells(fill_cells)
+# A gap takes a filler of its neighbours' Vt, so every Vt twin of the listed
+# fillers is offered.
+set fillers {}
+foreach cell $cells(fill_cells) {
+  foreach vt {R L SL} {
+    set twin [regsub {_R$} $cell _$vt]
+    if {[[ord::get_db] findMaster $twin] ne "NULL" && $twin ni $fillers} {
+      lappend fillers $twin
+    }
+  }
+}
+filler_placement $fillers
 global_connect
 
 # =============================================================================
