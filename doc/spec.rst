@@ -628,18 +628,19 @@ common multiple of the row height (0.27 um) and the M4 pitch (0.048 um), so the
 rows fill the core and every macro pin lies on an M4 track. Any multiple of P is
 also a whole number of sites (0.054 um) and of M5 tracks.
 
-The outline for the current netlist is given in the following table. The strip
-is within its 24 um target.
+The outline for the current netlist (run R11) is given in the following table.
+The strip is 0.9 um over its 24 um target, because the outline height is
+rounded up to 2.16 um.
 
 =====================  ==================
 Quantity               Value
 =====================  ==================
-cell area A            2,788 um2
-outline W x H          99.36 x 164.16 um
+cell area A            2,833 um2
+outline W x H          99.36 x 166.32 um
 channel c              15.97 um
-strip s                22.75 um
-row area R             5,423 um2
-utilization A / R      51.4%
+strip s                24.91 um
+row area R             5,637 um2
+utilization A / R      50.3%
 =====================  ==================
 
 8.4 Rows, halos and taps
@@ -760,7 +761,7 @@ The quantities of the outline are defined in the following table.
 Symbol   Quantity                                         Value
 =======  ===============================================  ==================
 W_s      slice width, from its LEF                        99.36 um
-H_s      slice height, from its LEF                       153.36 um
+H_s      slice height, from its LEF                       166.32 um
 c        column channel, at most 12 um                    11.952 um
 r        row channel, 44 rows                             11.88 um
 A        standard cell area of the top's netlist          at least 2,500 um2
@@ -789,17 +790,16 @@ table.
 ==============================  ====================
 Quantity                        Value
 ==============================  ====================
-A                               3,090.7 um2
-S for the cells                 31.3 um
-S for the aspect                56.5 um
-S                               56.52 um
-die                             477.90 x 318.60 um
+A                               3,091.8 um2
+S for the cells                 29.0 um
+S for the aspect                95.4 um
+S                               95.40 um
+die                             516.78 x 344.52 um
 aspect                          1.500
-spine row utilization           22%
 ==============================  ====================
 
-The aspect sets the spine at present. A spine sized for the cells alone would
-give a die of about 452 x 319 um at 1.42:1.
+The aspect sets the spine at present (run R12). A spine sized for the cells
+alone would give a die of about 450 x 345 um at 1.31:1.
 
 9.2 Placement
 -------------
@@ -810,21 +810,21 @@ lower left corner of each bounding box.
 ==========================  ======  =====  ===========  =======  =======
 Instance                    Column  Row    Orientation  x (um)   y (um)
 ==========================  ======  =====  ===========  =======  =======
-``g_slice[0].u_slice``      1       north  R0           0.000    165.240
-``g_slice[1].u_slice``      2       north  R0           111.312  165.240
-``g_slice[2].u_slice``      3       north  MY           267.192  165.240
-``g_slice[3].u_slice``      4       north  MY           378.504  165.240
+``g_slice[0].u_slice``      1       north  R0           0.000    178.200
+``g_slice[1].u_slice``      2       north  R0           111.312  178.200
+``g_slice[2].u_slice``      3       north  MY           306.072  178.200
+``g_slice[3].u_slice``      4       north  MY           417.384  178.200
 ``g_slice[4].u_slice``      1       south  MX           0.000    0.000
 ``g_slice[5].u_slice``      2       south  MX           111.312  0.000
-``g_slice[6].u_slice``      3       south  R180         267.192  0.000
-``g_slice[7].u_slice``      4       south  R180         378.504  0.000
-``u_hash.u_table.u_macro``  spine          R0           245.782  76.032
+``g_slice[6].u_slice``      3       south  R180         306.072  0.000
+``g_slice[7].u_slice``      4       south  R180         417.384  0.000
+``u_hash.u_table.u_macro``  spine          R0           284.662  88.992
 ==========================  ======  =====  ===========  =======  =======
 
 The hash SRAM stands against the east side of the spine with its pins facing the
 logic to the west, centred on the row channel. It is taller than a slice, so it
 always spans the row channel, and the buses of the east slices cross it on M5 to
-M7. The spine keeps a logic strip of 33.0 um west of the SRAM's halo, which
+M7. The spine keeps a logic strip of 72.9 um west of the SRAM's halo, which
 leaves room for the SRAM's hold buffers.
 
 9.3 Rows, taps and blockages
