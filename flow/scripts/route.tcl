@@ -34,6 +34,32 @@ filler_placement $fillers
 global_connect
 
 # =============================================================================
+# Guides on the guard layer
+# =============================================================================
+# Global routing can still leave a guide on its guard layer at a congested
+# pin (33 such guides on the slice, all at its own pins), which the detailed
+# router refuses (DRT-0155). Each moves to the top layer in the same box.
+
+if {[info exists grt_guard_layer]} {
+  set tech [ord::get_db_tech]
+  set guard_layer [$tech findLayer $grt_guard_layer]
+  set top_layer [$tech findLayer $max_routing_layer]
+  set moved 0
+  foreach net [[ord::get_db_block] getNets] {
+    foreach guide [$net getGuides] {
+      if {[$guide getLayer] ne $guard_layer} {
+        continue
+      }
+      set box [$guide getBox]
+      odb::dbGuide_destroy $guide
+      odb::dbGuide_create $net $top_layer $top_layer $box 0
+      incr moved
+    }
+  }
+  puts "route: $moved guides moved from $grt_guard_layer to $max_routing_layer"
+}
+
+# =============================================================================
 # Detailed route
 # =============================================================================
 # The guard layer of global routing carries no guide, so the detailed router
