@@ -1,6 +1,6 @@
-==========================================
-R08 to R12: clock trees and global routes
-==========================================
+===================================================
+R08 to R14: clock trees, global and detailed routes
+===================================================
 
 1 Clock tree of the slice
 =========================
@@ -111,3 +111,47 @@ two rows of cuts. R12 rebuilt the top on views of R11 after the tree: setup
 the tree, at the multicast's input registers and at scan paths into them,
 whose clock arrives up to 100 ps after the ports' mean, and hold repair
 inserted only 4 buffers (RSZ-0064).
+
+5 First detailed route of the slice
+===================================
+
+R13 routes R11 in detail, from its global route with overflow and without
+repair on routed estimates. The detailed router first refused the guides
+(DRT-0155): 33 guides at the slice's own pins lay on the M6 guard layer, and
+they now move to M5 in the same box. The filler command stopped on LVT rows
+(DPL-0050) until every Vt twin of the fillers was offered. The violation count
+by iteration at the time of this record is given in the following table. The
+run had not ended, so it has no routed database, GDS or sign-off run yet.
+
+=========  ==========
+Iteration  Violations
+=========  ==========
+0          20,802
+1          4,715
+2          4,274
+3          1,608
+4          1,440
+5          1,404
+6          1,378
+7          1,354
+8          1,299
+=========  ==========
+
+Each iteration after the third takes about 1.5 minutes on 10 threads, with a
+peak of 12.7 GB. The count falls by 2 to 4% an iteration, so the route is not
+expected to end clean. The top's first global route (R14, with the via stacks
+held to two rows of cuts) was at iteration 17 of 30 at the same time.
+
+6 Own checks on these runs
+==========================
+
+The project's own checks were run on the databases and netlists of R11 and
+R12. The scan shift simulation passes through the four chains of the slice
+(5,201 flops) and the 37 chains of the top (5,863 flops of its own), with no
+synchronizer flop on a chain and each slice's reset from its own register. The
+four-state run of the top's and slice's synthesized netlists leaves no control
+output unknown after reset, in 2,400 cycles, once both resets are held together
+as the interface specification now requires. Cell counts after the trees are
+29,329 a slice and 30,212 in the top, with 0.8% and 1.5% SLVT. Flat timing, the
+RC table, the stage margins and the layout figures need routed databases and
+sign-off runs, and were not run on the flow's results.

@@ -39,6 +39,7 @@ Figures of R08 to R12 come from commits e87c0e0 to d1bcee3.
 | SLVT share per level | at most 35% | slice 0.8%, top 1.5% | R11, R12 |
 | Slice starting utilization | 52% | 50.3% of the row area | R11 |
 | Slice global route | no overflow | 2,404 overflow | R11 |
+| Slice detailed route | no violation | 1,299 at iteration 8, not ended | R13 |
 | Top global route | no overflow | 16,350 in a trial, before the via stack fix | R09 |
 | Channels between slices | at most 12 um | 11.95 um columns, 11.88 um rows | R12 |
 | Block aspect | 1.5:1 | 1.50:1 (516.78 x 344.52 um) | R12 |
@@ -65,9 +66,9 @@ Open, each with its figure in `signoff/pending`:
   bits to lane 2 over the inner columns; a copy of the arrival storage for
   lane 2 is the next RTL change, so RTL freeze is not declared;
 - the top's clock tree leaves -110.5 ps of hold at the multicast inputs (R12);
-- the first detailed routes of both levels, their GDS and the whole sign-off
-  runs have been started but not recorded, so no `signoff run` verdict of a
-  whole run exists yet;
+- the slice's first detailed route (R13) still had 1,299 violations at its
+  eighth iteration, and the top's first global route (R14) had not ended, so
+  neither level has a routed database, GDS or a whole `signoff run` verdict;
 - the cell total after the clock trees is 49% over the estimate, mostly hold
   buffers on the slice's shift paths and the top's departing buffers.
 
