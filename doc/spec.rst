@@ -900,9 +900,11 @@ nearest via stack gave up to 13 mV. The pitch of the M8 pairs is therefore the
 distance between the two rows' pin midlines divided by an even number, with a
 target of 10 um. A pair then crosses each slice on that line, with each strap's
 edge 0.5 um from it, and one pair falls in the row channel, whose cells have no
-other strap. The pairs cross every slice at 10.3 um, within the 20 um that the
-slice's own drop assumes. The via stacks under the pairs leave about 60% of the
-M6 tracks over a slice free for the multicast and the slice buses.
+other strap. The pairs cross every slice at 9.9 um (run R12), within the 20 um that the
+slice's own drop assumes. The via stacks from the slices' M5 pins to the pairs
+are held to two rows of cuts. Stacks as tall as the 2 um straps closed 31 M6
+tracks at every pin, and left 15,134 M6 overflow in a trial global route of
+the top (run R09).
 
 Both supply nets pass ``check_power_grid``. The static drop was estimated with
 ``analyze_power_grid`` at the sign-off's sheet resistances, with 23.1 mW (33 mA)
@@ -918,3 +920,35 @@ all M9 straps                                             6.6 mV    5.9 mV
 
 The limit is 2% of 0.7 V (14 mV). The sign-off sources are points on M9 straps
 of their own net, ``VDD`` at x = 2.5 + 10 k um and ``VSS`` at x = 7.5 + 10 k um.
+Each bump stands for three points 7.5 um apart along its strap, the width of a
+16 um pad. ``VDD`` bumps lie on a 50 um grid from (12.5, 12.5) um and ``VSS``
+bumps on the same grid offset by 25 um in both directions. The slice's run is
+fed only at the points where the top's M8 straps of its net cross the slice's
+M5 pins, taken from ``g_slice[0]``. ``scripts/ir_sources.tcl`` writes both sets
+of points from the top's grid.
+
+10 Clock trees
+==============
+
+Each level has one tree for ``clk``, built by the flow's tree builder from
+BUFx4 to BUFx16f cells with sink clustering (40 um) and level balancing, and
+estimated on M5. The tree builder balances the registers behind the clock
+gates against the ungated ones by delay buffers at the root. The insertion
+delay at SS is about 400 ps in the slice (run R11).
+
+The tree builder would give the SRAMs a tree of their own and clock them well
+ahead of the flops that they talk to. Their clock pins are therefore taken off
+the net before the tree is built. Each SRAM then gets a BUFx6f beside its clock
+pin, driven from the net that feeds the nearest register leaf of its clock
+root, so that it sits one buffer below that level as the flops do.
+
+In the top, the slices' clock pins stay on the tree. Each slice's Liberty gives
+its insertion delay as clock tree path arcs (308 to 422 ps at SS for the slice
+after its tree), which the tree builder balances against the spine's registers.
+The hash SRAM is treated as in the slice. ``reg_clk`` has a tree of its own in
+the spine.
+
+After the tree the constraints are read again with the tree built, so that
+clocks propagate and the port budgets count from the registers' mean clock
+arrival. Setup is repaired, then hold at FF with a 10 ps margin, using the hold
+cells that every other stage leaves out, then setup once more.
