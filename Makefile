@@ -139,8 +139,7 @@ $(FLOW)/$(1)/5_route.odb: $(FLOW)/$(1)/5_route.stamp
 
 # Timing left after the route is repaired on the routed database, and the
 # nets that the repair touches are routed again. The ECO reads parasitics
-# extracted in a session of its own. The final stage does not read the ECO's
-# database yet (R27).
+# extracted in a session of its own, and the final stage reads its database.
 $(FLOW)/$(1)/5_route_spef.stamp: flow/scripts/extract.tcl flow/scripts/open.tcl $$(CONFIG_$(1)) \
     $(FLOW)/$(1)/5_route.odb FORCE
 	@$$(STAMP) $$@ $$(filter-out FORCE,$$^)
@@ -156,7 +155,7 @@ $(FLOW)/$(1)/5_eco.odb: $(FLOW)/$(1)/5_eco.stamp
 	LEVEL=$(1) $$(OPENROAD) -log $(FLOW)/$(1)/logs/5_eco.log flow/scripts/eco.tcl
 
 $(FLOW)/$(1)/6_final.stamp: flow/scripts/final.tcl flow/scripts/open.tcl flow/scripts/picture.tcl \
-    $$(CONFIG_$(1)) $$(SDC_$(1)) $(TECH)/rc.tcl $$(VIEWS_$(1)) $(FLOW)/$(1)/5_route.odb FORCE
+    $$(CONFIG_$(1)) $$(SDC_$(1)) $(TECH)/rc.tcl $$(VIEWS_$(1)) $(FLOW)/$(1)/5_eco.odb FORCE
 	@$$(STAMP) $$@ $$(filter-out FORCE,$$^)
 
 $(FLOW)/$(1)/6_final.odb: $(FLOW)/$(1)/6_final.stamp

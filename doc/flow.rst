@@ -55,9 +55,9 @@ slice views       ``views-tmu_slice``  ``views.tcl``                     ``views
                                                                          ``views/tmu_slice_SS.lib`` (and FF, TT)
 ================  ===================  ================================  ==========================================
 
-``make all`` builds the top through placement. The final stage reads the routed
-database, so the ECO is run on its own and is not yet part of the chain
-(section 4).
+``make all`` builds the top through placement. The final stage reads the ECO's
+database, so every later result (GDS, slice views, sign-off and the own checks)
+includes the ECO (section 4).
 
 Synthesis reads the RTL with ``read_slang`` and keeps the SRAMs, and in the top
 the slice, as black boxes. Synchronous resets become logic and every register
@@ -584,11 +584,8 @@ The stage then checks placement, scan chains, macros and supply connections,
 writes ``5_eco.odb`` and reports the slack before repair in
 ``reports/eco.txt``.
 
-The final stage does not yet read ``5_eco.odb``, so the GDS, the slice views
-and the own checks do not see the ECO. No stage reports the slack after the
-ECO, which needs a new extraction of its database. Neither ECO run so far wrote
-its database (R27 on the slice and R28 on the top were stopped in their
-routes), so the ECO's effect on slack is not known.
+The final stage reads ``5_eco.odb`` and extracts it again, so the final
+reports give the slack after the ECO.
 
 5 Own checks
 ============
