@@ -416,21 +416,21 @@ puts $report [format "mean ungated register arrival %.1f ps" $mean_arrival]
 close $report
 
 set displacement {80 80}
-detailed_placement -max_displacement $displacement
+legalize $displacement
 estimate_parasitics -placement
 repair_design
 repair_timing -setup -setup_margin $cts_setup_margin -repair_tns 100
-detailed_placement -max_displacement $displacement
+legalize $displacement
 
 # Hold cells are kept out of every other stage.
 unset_dont_use $cells(hold_cells)
 estimate_parasitics -placement
 repair_timing -hold -hold_margin $hold_margin -setup_margin $cts_setup_margin
 set_dont_use $cells(hold_cells)
-detailed_placement -max_displacement $displacement
+legalize $displacement
 estimate_parasitics -placement
 repair_timing -setup -setup_margin $cts_setup_margin -repair_tns 100
-detailed_placement -max_displacement $displacement
+legalize $displacement
 optimize_mirroring
 global_connect
 

@@ -92,7 +92,7 @@ if {$setup_before < 0 || $hold_before < 0} {
       lappend locked $inst
     }
   }
-  detailed_placement -max_displacement {160 160}
+  legalize {160 160}
   foreach inst $locked {
     $inst setPlacementStatus PLACED
   }

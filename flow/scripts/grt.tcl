@@ -98,7 +98,7 @@ if {![info exists env(GRT_REPAIR)] || $env(GRT_REPAIR) ne "0"} {
   unset_dont_use $cells(hold_cells)
   repair_timing -hold -hold_margin $hold_margin -setup_margin $grt_setup_margin
   set_dont_use $cells(hold_cells)
-  detailed_placement -max_displacement $displacement
+  legalize $displacement
   global_route -end_incremental -allow_congestion -congestion_report_file $report_dir/grt_congestion_repair.rpt
 }
 global_connect

@@ -62,6 +62,26 @@ proc setup_placement {} {
     -clock M4-$max_routing_layer
 }
 
+# Cells that the flow fixes (group and channel registers, port buffers) can
+# be resized by a repair, and then overlap a neighbour that the legalizer may
+# not move (R31). They are legalized with the other cells and fixed again.
+proc legalize {displacement} {
+  global cells
+  set released {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    set master [$inst getMaster]
+    if {[$inst getPlacementStatus] ne "FIRM" || [$master isBlock] || [$master getName] in $cells(tap_cells)} {
+      continue
+    }
+    $inst setPlacementStatus PLACED
+    lappend released $inst
+  }
+  detailed_placement -max_displacement $displacement
+  foreach inst $released {
+    $inst setPlacementStatus FIRM
+  }
+}
+
 # =============================================================================
 # Constraint checks
 # =============================================================================

@@ -36,11 +36,11 @@ estimate_parasitics -placement
 repair_design
 repair_tie_fanout -separation 1 [lindex $cells(tie_cells) 0]/H
 repair_tie_fanout -separation 1 [lindex $cells(tie_cells) 1]/L
-detailed_placement -max_displacement $displacement
+legalize $displacement
 
 estimate_parasitics -placement
 repair_timing -setup
-detailed_placement -max_displacement $displacement
+legalize $displacement
 optimize_mirroring
 global_connect
 
