@@ -30,7 +30,10 @@ are trials with ``GRT_ALLOW_CONGESTION=1``, because their first global route
 overflowed above the stage's limit. R29's slack is after its repair on placement
 estimates and a second global route, and R30's overflow is after that repair
 (its stage report gives no slack after detailed route). R29 ran on the slice
-views of R22 and R30 in a build folder of its own. R31's slack is before its repair, which had not ended when it was recorded.
+views of R22 and R30 in a build folder of its own. R31's figures are those of its repair on global-route estimates (setup
+from -134.8 ps to +0.0 ps). Its stage then failed the placement check
+(DPL-0033), because the repair had upsized a departing-stage register that
+stands fixed in its box, and wrote no database.
 
 ===  =====  =======  ============  ======  ======  ========  ======  ========  =======  ==========
 Run  Level  Commit   Stage         Record  WNS     TNS       Hold    Overflow  DRC      Area (um2)
@@ -65,7 +68,7 @@ R27  slice  67b1d72  ECO           r25     -       -         -       -         2
 R28  top    dbead18  ECO           r25     -       -         -       -         428      -
 R29  top    cfec905  global route  r29     -418.6  -76,046   -165.8  60        -        4,396
 R30  slice  cfec905  detail route  r29     -       -         -       219       14       4,331
-R31  slice  68df7a5  global route  r29     -134.8  -         -       0         -        -
+R31  slice  68df7a5  global route  r29     +0.0    0         -36.8   0         -        -
 ===  =====  =======  ============  ======  ======  ========  ======  ========  =======  ==========
 
 2 Sign-off runs

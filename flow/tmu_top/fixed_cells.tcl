@@ -230,6 +230,11 @@ foreach bterm [$block getBTerms] {
   set largest_offset [expr {max($largest_offset, $offset)}]
   incr placed
 
+  # The pin wire is kept from the resizer. Hold delay then goes between the
+  # port buffer and the register in the channel, not out on the pin wire,
+  # where R29's hold cells stood far from the channel.
+  [$bterm getNet] setDoNotTouch 1
+
   # the clock gate of this register, if any
   set gate [net_driver [[$flop findITerm CLK] getNet]]
   if {$gate ne "" && [string match ICG* [[$gate getMaster] getName]]} {
