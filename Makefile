@@ -92,14 +92,14 @@ $(FLOW)/$(1)/3_pdn.odb: $(FLOW)/$(1)/3_pdn.stamp
 	  -log $(FLOW)/$(1)/logs/3_pdn.log flow/scripts/pdn.tcl
 
 $(FLOW)/$(1)/4_gpl.stamp: flow/scripts/gpl.tcl flow/scripts/open.tcl flow/scripts/scan_swap.tcl \
-    $$(wildcard flow/$(1)/fixed_cells.tcl) $$(CONFIG_$(1)) $$(SDC_$(1)) $(TECH)/rc.tcl $$(VIEWS_$(1)) $(FLOW)/$(1)/3_pdn.odb FORCE
+    $$(wildcard flow/$(1)/fixed_cells.tcl) $$(CONFIG_$(1)) $$(SDC_$(1)) flow/tech/rc_$(1).tcl $$(VIEWS_$(1)) $(FLOW)/$(1)/3_pdn.odb FORCE
 	@$$(STAMP) $$@ $$(filter-out FORCE,$$^)
 
 $(FLOW)/$(1)/4_gpl.odb: $(FLOW)/$(1)/4_gpl.stamp
 	LEVEL=$(1) $$(OPENROAD) -log $(FLOW)/$(1)/logs/4_gpl.log flow/scripts/gpl.tcl
 
 $(FLOW)/$(1)/4_place.stamp: flow/scripts/place.tcl flow/scripts/open.tcl flow/scripts/scan_stitch.tcl \
-    flow/scripts/picture.tcl $$(CONFIG_$(1)) $$(SDC_$(1)) $(TECH)/rc.tcl $$(VIEWS_$(1)) \
+    flow/scripts/picture.tcl $$(CONFIG_$(1)) $$(SDC_$(1)) flow/tech/rc_$(1).tcl $$(VIEWS_$(1)) \
     $(FLOW)/$(1)/4_gpl.odb FORCE
 	@$$(STAMP) $$@ $$(filter-out FORCE,$$^)
 
@@ -117,14 +117,14 @@ final-$(1): $(FLOW)/$(1)/6_final.odb
 gds-$(1):   $(FLOW)/$(1)/6_final.gds
 
 $(FLOW)/$(1)/4_cts.stamp: flow/scripts/cts.tcl flow/scripts/open.tcl $$(CONFIG_$(1)) $$(SDC_$(1)) \
-    $(TECH)/rc.tcl $$(VIEWS_$(1)) $(FLOW)/$(1)/4_place.odb FORCE
+    flow/tech/rc_$(1).tcl $$(VIEWS_$(1)) $(FLOW)/$(1)/4_place.odb FORCE
 	@$$(STAMP) $$@ $$(filter-out FORCE,$$^)
 
 $(FLOW)/$(1)/4_cts.odb: $(FLOW)/$(1)/4_cts.stamp
 	LEVEL=$(1) $$(OPENROAD) -log $(FLOW)/$(1)/logs/4_cts.log flow/scripts/cts.tcl
 
 $(FLOW)/$(1)/5_grt.stamp: flow/scripts/grt.tcl flow/scripts/open.tcl $$(CONFIG_$(1)) $$(SDC_$(1)) \
-    $(TECH)/rc.tcl $$(VIEWS_$(1)) $(FLOW)/$(1)/4_cts.odb FORCE
+    flow/tech/rc_$(1).tcl $$(VIEWS_$(1)) $(FLOW)/$(1)/4_cts.odb FORCE
 	@$$(STAMP) $$@ $$(filter-out FORCE,$$^)
 
 $(FLOW)/$(1)/5_grt.odb: $(FLOW)/$(1)/5_grt.stamp
@@ -148,14 +148,14 @@ $(FLOW)/$(1)/5_route.spef: $(FLOW)/$(1)/5_route_spef.stamp
 	LEVEL=$(1) $$(OPENROAD) -log $(FLOW)/$(1)/logs/5_extract.log flow/scripts/extract.tcl
 
 $(FLOW)/$(1)/5_eco.stamp: flow/scripts/eco.tcl flow/scripts/open.tcl $$(CONFIG_$(1)) $$(SDC_$(1)) \
-    $(TECH)/rc.tcl $$(VIEWS_$(1)) $(FLOW)/$(1)/5_route.odb $(FLOW)/$(1)/5_route.spef FORCE
+    flow/tech/rc_$(1).tcl $$(VIEWS_$(1)) $(FLOW)/$(1)/5_route.odb $(FLOW)/$(1)/5_route.spef FORCE
 	@$$(STAMP) $$@ $$(filter-out FORCE,$$^)
 
 $(FLOW)/$(1)/5_eco.odb: $(FLOW)/$(1)/5_eco.stamp
 	LEVEL=$(1) $$(OPENROAD) -log $(FLOW)/$(1)/logs/5_eco.log flow/scripts/eco.tcl
 
 $(FLOW)/$(1)/6_final.stamp: flow/scripts/final.tcl flow/scripts/open.tcl flow/scripts/picture.tcl \
-    $$(CONFIG_$(1)) $$(SDC_$(1)) $(TECH)/rc.tcl $$(VIEWS_$(1)) $(FLOW)/$(1)/5_eco.odb FORCE
+    $$(CONFIG_$(1)) $$(SDC_$(1)) flow/tech/rc_$(1).tcl $$(VIEWS_$(1)) $(FLOW)/$(1)/5_eco.odb FORCE
 	@$$(STAMP) $$@ $$(filter-out FORCE,$$^)
 
 $(FLOW)/$(1)/6_final.odb: $(FLOW)/$(1)/6_final.stamp
@@ -186,7 +186,7 @@ VIEW_SOURCE ?= 6_final
 views-tmu_slice: $(VIEWS_tmu_top)
 
 $(SLICE_VIEWS)/views.stamp: flow/scripts/views.tcl flow/scripts/open.tcl $(CONFIG_tmu_slice) \
-    $(SDC_tmu_slice) $(TECH)/rc.tcl $(FLOW)/tmu_slice/$(VIEW_SOURCE).odb FORCE
+    $(SDC_tmu_slice) flow/tech/rc_tmu_slice.tcl $(FLOW)/tmu_slice/$(VIEW_SOURCE).odb FORCE
 	@$(STAMP) $@ $(filter-out FORCE,$^)
 
 $(SLICE_VIEWS)/tmu_slice.lef: $(SLICE_VIEWS)/views.stamp

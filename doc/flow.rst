@@ -151,19 +151,19 @@ floorplan         ``floorplan.tcl``, ``open.tcl``, level settings, level floorpl
                   ``1_synth.v``
 power grid        ``pdn.tcl``, ``open.tcl``, level settings, level grid script, ``2_floorplan.odb``
 global placement  ``gpl.tcl``, ``open.tcl``, ``scan_swap.tcl``, ``LEVEL/fixed_cells.tcl`` where it exists,
-                  level settings, SDC, ``rc.tcl``, views, ``3_pdn.odb``
+                  level settings, SDC, RC table, views, ``3_pdn.odb``
 placement         ``place.tcl``, ``open.tcl``, ``scan_stitch.tcl``, ``picture.tcl``, level settings, SDC,
-                  ``rc.tcl``, views, ``4_gpl.odb``
-clock tree        ``cts.tcl``, ``open.tcl``, level settings, SDC, ``rc.tcl``, views, ``4_place.odb``
-global route      ``grt.tcl``, ``open.tcl``, level settings, SDC, ``rc.tcl``, views, ``4_cts.odb``
+                  RC table, views, ``4_gpl.odb``
+clock tree        ``cts.tcl``, ``open.tcl``, level settings, SDC, RC table, views, ``4_place.odb``
+global route      ``grt.tcl``, ``open.tcl``, level settings, SDC, RC table, views, ``4_cts.odb``
 detailed route    ``route.tcl``, ``open.tcl``, level settings, SDC, views, ``5_grt.odb``
 extraction        ``extract.tcl``, ``open.tcl``, level settings, ``5_route.odb``
-ECO               ``eco.tcl``, ``open.tcl``, level settings, SDC, ``rc.tcl``, views, ``5_route.odb``,
+ECO               ``eco.tcl``, ``open.tcl``, level settings, SDC, RC table, views, ``5_route.odb``,
                   ``5_route.spef``
-final             ``final.tcl``, ``open.tcl``, ``picture.tcl``, level settings, SDC, ``rc.tcl``, views,
-                  ``5_route.odb``
+final             ``final.tcl``, ``open.tcl``, ``picture.tcl``, level settings, SDC, RC table, views,
+                  ``5_eco.odb``
 GDS               ``gds.tcl``, level settings, ``6_final.odb``, and in the top the slice's ``6_final.gds``
-slice views       ``views.tcl``, ``open.tcl``, slice settings, slice SDC, ``rc.tcl``, the slice database
+slice views       ``views.tcl``, ``open.tcl``, slice settings, slice SDC, RC table, the slice database
                   named by ``VIEW_SOURCE``
 ================  ==================================================================================
 
@@ -298,10 +298,15 @@ platform's ``setRC.tcl``. The platform gives M8 and M9 no values, so
 ``make_tech.tcl`` sets their resistance from the extraction rules and copies
 their capacitance from M7, the nearest layer with a value.
 
-Every timing stage sources the table. The top then estimates signal wires with
-M6's values (``signal_wire_layer``), and the clock tree and global route stages
-estimate clock wires on ``clock_wire_layer``. ``make rc-table`` compares the
-table with OpenRCX (section 5).
+The timing stages do not read this kit table. Each level reads its own table,
+``flow/tech/rc_tmu_slice.tcl`` or ``flow/tech/rc_tmu_top.tcl``, which
+``make rc-fit`` writes by fitting every layer from M2 to M7 to OpenRCX
+extraction of a routed run of that level (R22 for the slice, R25 for the top),
+and keeps the kit's values for M1, M8, M9 and the vias. The top then estimates
+signal wires with M6's values (``signal_wire_layer``), and the clock tree and
+global route stages estimate clock wires on ``clock_wire_layer``.
+``make rc-table`` compares each level's table with OpenRCX on that level's
+final database (section 5).
 
 2.4 Cell lists
 --------------

@@ -76,9 +76,10 @@ test-flat-timing:
 # =============================================================================
 # Layer RC table
 # =============================================================================
-# Each level's routed database, the final one where it exists
+# Each level's routed database, the final one where it exists, against the
+# table that its flow reads (RC_TABLE overrides it for every level)
 
-RC_TABLE            ?= build/tech/rc.tcl
+RC_TABLE            ?=
 RC_LEVELS           ?= $(CHECK_LEVELS)
 RC_DB_tmu_slice     ?= $(firstword $(wildcard $(FLOW)/tmu_slice/6_final.odb) $(FLOW)/tmu_slice/5_route.odb)
 RC_DB_tmu_top       ?= $(firstword $(wildcard $(FLOW)/tmu_top/6_final.odb) $(FLOW)/tmu_top/5_route.odb)
@@ -90,14 +91,14 @@ rc_table = $(PYTHON) scripts/rc_table.py --level $(1) --db $(RC_DB_$(1)) --tech 
 rc-table:
 	mkdir -p $(RC_OUT)
 	status=0; \
-	$(foreach level,$(RC_LEVELS),$(call rc_table,$(level)) --rc $(RC_TABLE) || status=1;) \
+	$(foreach level,$(RC_LEVELS),$(call rc_table,$(level)) --rc $(or $(RC_TABLE),flow/tech/rc_$(level).tcl) || status=1;) \
 	exit $$status
 
 # A table with M3 capacitance doubled and M4 resistance halved must fail on
 # those two. The slice's extraction from rc-table is reused when present.
 test-rc-table:
 	mkdir -p $(RC_OUT)
-	tclsh tests/cases/rc_skewed.tcl $(RC_TABLE) $(RC_OUT)/rc_skewed.tcl
+	tclsh tests/cases/rc_skewed.tcl $(or $(RC_TABLE),flow/tech/rc_tmu_slice.tcl) $(RC_OUT)/rc_skewed.tcl
 	! $(call rc_table,tmu_slice) --rc $(RC_OUT)/rc_skewed.tcl --reuse > $(RC_OUT)/skewed.log 2>&1
 	grep -q "^FAIL  C/M3/tmu_slice " $(RC_OUT)/skewed.log
 	grep -q "^FAIL  R/M4/tmu_slice " $(RC_OUT)/skewed.log

@@ -37,10 +37,17 @@ if {[info exists env(SDC_FILE)] && $env(SDC_FILE) ne ""} {
 #                      cts_buffers, cts_inverters, hold_cells, tie_cells,
 #                      tap_cells, fill_cells
 #   tracks_tcl         make_tracks commands
-#   rc_tcl             layer RC table
+#   rc_tcl             the kit's layer RC table
 #   site               standard cell site
 
 source $tech_dir/tech.tcl
+
+# Each level estimates its wires with its own layer RC table, fitted to
+# OpenRCX on a routed run of that level, in place of the kit's table.
+set rc_tcl $root_dir/flow/tech/rc_$level.tcl
+if {![file exists $rc_tcl]} {
+  error "no layer RC table $rc_tcl"
+}
 
 set power_net    VDD
 set ground_net   VSS
