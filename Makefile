@@ -92,13 +92,14 @@ $(FLOW)/$(1)/3_pdn.odb: $(FLOW)/$(1)/3_pdn.stamp
 	  -log $(FLOW)/$(1)/logs/3_pdn.log flow/scripts/pdn.tcl
 
 $(FLOW)/$(1)/4_gpl.stamp: flow/scripts/gpl.tcl flow/scripts/open.tcl flow/scripts/scan_swap.tcl \
+    flow/scripts/scan_stitch.tcl \
     $$(wildcard flow/$(1)/fixed_cells.tcl) $$(CONFIG_$(1)) $$(SDC_$(1)) flow/tech/rc_$(1).tcl $$(VIEWS_$(1)) $(FLOW)/$(1)/3_pdn.odb FORCE
 	@$$(STAMP) $$@ $$(filter-out FORCE,$$^)
 
 $(FLOW)/$(1)/4_gpl.odb: $(FLOW)/$(1)/4_gpl.stamp
 	LEVEL=$(1) $$(OPENROAD) -log $(FLOW)/$(1)/logs/4_gpl.log flow/scripts/gpl.tcl
 
-$(FLOW)/$(1)/4_place.stamp: flow/scripts/place.tcl flow/scripts/open.tcl flow/scripts/scan_stitch.tcl \
+$(FLOW)/$(1)/4_place.stamp: flow/scripts/place.tcl flow/scripts/open.tcl \
     flow/scripts/picture.tcl $$(CONFIG_$(1)) $$(SDC_$(1)) flow/tech/rc_$(1).tcl $$(VIEWS_$(1)) \
     $(FLOW)/$(1)/4_gpl.odb FORCE
 	@$$(STAMP) $$@ $$(filter-out FORCE,$$^)
@@ -248,6 +249,7 @@ ci:
 
 include scripts/checks.mk
 include scripts/timing_checks.mk
+include scripts/handoff.mk
 
 .PHONY: own-checks
 own-checks:

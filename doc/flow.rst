@@ -80,7 +80,9 @@ only after the swap, and any warning while they are read fails the stage. Every
 port then gets a buffer, and a level with a ``fixed_cells.tcl`` of its own (the
 top, for its multicast stages and port buffers) places those cells by script.
 Global placement runs timing-driven and routability-driven, and the scan chains
-are stitched by location within each clock domain. Any finding of
+are stitched by location within each clock domain, with the flops behind one
+clock gate kept together so that few shift paths cross between gated
+branches. Any finding of
 ``check_setup`` after stitching fails the stage.
 
 The placement stage repairs design rules, tie fanout and setup at SS, and
@@ -150,10 +152,10 @@ synthesis         ``synth.tcl``, level settings, the RTL files
 floorplan         ``floorplan.tcl``, ``open.tcl``, level settings, level floorplan script, SDC, views,
                   ``1_synth.v``
 power grid        ``pdn.tcl``, ``open.tcl``, level settings, level grid script, ``2_floorplan.odb``
-global placement  ``gpl.tcl``, ``open.tcl``, ``scan_swap.tcl``, ``LEVEL/fixed_cells.tcl`` where it exists,
-                  level settings, SDC, RC table, views, ``3_pdn.odb``
-placement         ``place.tcl``, ``open.tcl``, ``scan_stitch.tcl``, ``picture.tcl``, level settings, SDC,
-                  RC table, views, ``4_gpl.odb``
+global placement  ``gpl.tcl``, ``open.tcl``, ``scan_swap.tcl``, ``scan_stitch.tcl``, ``LEVEL/fixed_cells.tcl``
+                  where it exists, level settings, SDC, RC table, views, ``3_pdn.odb``
+placement         ``place.tcl``, ``open.tcl``, ``picture.tcl``, level settings, SDC, RC table, views,
+                  ``4_gpl.odb``
 clock tree        ``cts.tcl``, ``open.tcl``, level settings, SDC, RC table, views, ``4_place.odb``
 global route      ``grt.tcl``, ``open.tcl``, level settings, SDC, RC table, views, ``4_cts.odb``
 detailed route    ``route.tcl``, ``open.tcl``, level settings, SDC, views, ``5_grt.odb``
