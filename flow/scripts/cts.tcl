@@ -286,7 +286,9 @@ dict for {name arrivals} $gated {
   lappend tap_sinks [list [$gate findITerm CLK] $behind [expr {$mean_arrival - $behind}] gate]
 }
 
-# ungated tree nets that can feed a tap
+# Ungated tree nets that can feed a tap. Nets that clock registers or SRAMs
+# directly are left out, because a tap's branch would slow the clock edge at
+# those pins (R30: 95 ps at TT on a register beside a long branch).
 set tap_nets {}
 foreach inst [$block getInsts] {
   if {![is_clock_buffer $inst] || [string match clktap_* [$inst getName]]} {
@@ -297,11 +299,23 @@ foreach inst [$block getInsts] {
   if {$net eq "NULL" || [$net getSigType] ne "CLOCK"} {
     continue
   }
+  set clocks_sinks 0
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal] && ![is_clock_buffer [$iterm getInst]]} {
+      set clocks_sinks 1
+    }
+  }
+  if {$clocks_sinks} {
+    continue
+  }
   if {[clock_source [$inst findITerm A]] ne "root"} {
     continue
   }
   lassign [$inst getLocation] x y
   lappend tap_nets [list $net [pin_arrival $output] $x $y]
+}
+if {[llength $tap_sinks] > 0 && [llength $tap_nets] == 0} {
+  fail "no ungated tree net without clock pins to feed the taps"
 }
 puts [format "cts: mean arrival %.1f ps over %d ungated registers, %d sinks to tap, %d tree nets" \
   $mean_arrival $ungated_count [llength $tap_sinks] [llength $tap_nets]]
@@ -337,7 +351,16 @@ proc choose_tap_net {iterm target correction tried} {
 proc move_tap {buffer entry} {
   [$buffer findITerm A] disconnect
   [$buffer findITerm A] connect [lindex $entry 0]
-  $buffer setLocation [lindex $entry 2] [lindex $entry 3]
+}
+
+# A tap stands beside its sink, so that the long wire is on the tree side,
+# driven by a tree buffer, and the clock pin behind the tap sees a short one.
+# Taps placed at the tree net's driver gave slews of up to 142 ps at TT on
+# clock gate pins (R30).
+proc place_tap {buffer iterm} {
+  lassign [$iterm getAvgXY] found x y
+  $buffer setLocation [expr {int($x)}] [expr {int($y)}]
+  $buffer setPlacementStatus PLACED
 }
 
 set taps {}
@@ -355,8 +378,7 @@ foreach sink $tap_sinks {
   $iterm connect $tap_net
   set entry [choose_tap_net $iterm $target 0.0 {}]
   [$buffer findITerm A] connect [lindex $entry 0]
-  $buffer setLocation [lindex $entry 2] [lindex $entry 3]
-  $buffer setPlacementStatus PLACED
+  place_tap $buffer $iterm
   lappend taps [list $sink $buffer $entry {}]
   incr index
 }
