@@ -188,14 +188,14 @@ foreach clock [lsort [dict keys $flops]] {
       incr position
     }
     set group_order {}
-    dict for {driver members} $groups {
-      set total [tcl::mathop::+ {*}[lmap member $members {lindex $member 0}]]
-      lappend group_order [list $driver [expr {double($total) / [llength $members]}]]
+    dict for {driver group_flops} $groups {
+      set total [tcl::mathop::+ {*}[lmap flop $group_flops {lindex $flop 0}]]
+      lappend group_order [list $driver [expr {double($total) / [llength $group_flops]}]]
     }
     set ordered {}
     foreach group [lsort -real -index 1 $group_order] {
-      foreach member [dict get $groups [lindex $group 0]] {
-        lappend ordered [list [lindex $member 1]]
+      foreach flop [dict get $groups [lindex $group 0]] {
+        lappend ordered [list [lindex $flop 1]]
       }
     }
 
