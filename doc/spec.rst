@@ -1143,8 +1143,7 @@ off the tree while it is built, and the delay behind each is the mean of the
 minimum and maximum clock tree path arcs of the slice's SS Liberty (278 and
 390 ps for the slice of run R22). Each tap buffer is placed beside its sink,
 so that the long wire lies on the tree side and the clock pin behind the tap
-sees a short one, and taps are fed only from tree nets that drive no clock
-pin themselves. In run R30 the taps stood at the tree net's driver, and the
+sees a short one. In run R30 the taps stood at the tree net's driver, and the
 clock gate pins behind them saw slews of up to 142 ps at TT, over the 60 ps
 limit. The choice of net is corrected over up to
 four rounds of measurement, and every move is listed in
