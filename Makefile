@@ -21,6 +21,8 @@ export THREADS
 export RTL_FILES
 export SDC_FILE
 
+.DEFAULT_GOAL := all
+
 .PHONY: all tech clean-flow FORCE
 FORCE:
 
