@@ -1141,11 +1141,11 @@ gate is moved when its registers miss that mean by more than 15 ps, and the
 delay behind it is measured on the built tree. A slice's clock pins are held
 off the tree while it is built, and the delay behind each is the mean of the
 minimum and maximum clock tree path arcs of the slice's SS Liberty (278 and
-390 ps for the slice of run R22). Each tap buffer is placed beside its sink,
-so that the long wire lies on the tree side and the clock pin behind the tap
-sees a short one. In run R30 the taps stood at the tree net's driver, and the
-clock gate pins behind them saw slews of up to 142 ps at TT, over the 60 ps
-limit. The choice of net is corrected over up to
+390 ps for the slice of run R22). Each tap buffer stands at the driver of its
+tree net. Placed beside its sink instead, a tap hangs a long unbuffered branch
+on the tree net, and the taps of runs R33 and R34 missed their targets by up
+to 75 ps in the slice and 178 ps at a slice clock pin. The choice of net is
+corrected over up to
 four rounds of measurement, and every move is listed in
 ``build/flow/LEVEL/reports/cts_taps.txt``. On the tree of run R25 all 24 sinks
 came within 17 ps of their target. The hash SRAM is treated as in the slice.

@@ -340,15 +340,15 @@ proc choose_tap_net {iterm target correction tried} {
 proc move_tap {buffer entry} {
   [$buffer findITerm A] disconnect
   [$buffer findITerm A] connect [lindex $entry 0]
+  $buffer setLocation [lindex $entry 2] [lindex $entry 3]
 }
 
-# A tap stands beside its sink, so that the long wire is on the tree side,
-# driven by a tree buffer, and the clock pin behind the tap sees a short one.
-# Taps placed at the tree net's driver gave slews of up to 142 ps at TT on
-# clock gate pins (R30).
-proc place_tap {buffer iterm} {
-  lassign [$iterm getAvgXY] found x y
-  $buffer setLocation [expr {int($x)}] [expr {int($y)}]
+# A tap stands at the driver of its tree net. Taps placed beside their sinks
+# put a long unbuffered branch on the tree net, which the delay model above
+# does not follow: they missed their targets by up to 75 ps in the slice and
+# 178 ps at a slice clock pin in the top (R33, R34), against 23 ps (R31).
+proc place_tap {buffer entry} {
+  $buffer setLocation [lindex $entry 2] [lindex $entry 3]
   $buffer setPlacementStatus PLACED
 }
 
@@ -367,7 +367,7 @@ foreach sink $tap_sinks {
   $iterm connect $tap_net
   set entry [choose_tap_net $iterm $target 0.0 {}]
   [$buffer findITerm A] connect [lindex $entry 0]
-  place_tap $buffer $iterm
+  place_tap $buffer $entry
   lappend taps [list $sink $buffer $entry {}]
   incr index
 }
