@@ -80,9 +80,7 @@ only after the swap, and any warning while they are read fails the stage. Every
 port then gets a buffer, and a level with a ``fixed_cells.tcl`` of its own (the
 top, for its multicast stages and port buffers) places those cells by script.
 Global placement runs timing-driven and routability-driven, and the scan chains
-are stitched by location within each clock domain, with the flops behind one
-clock gate kept together so that few shift paths cross between gated
-branches. Any finding of
+are stitched by location within each clock domain. Any finding of
 ``check_setup`` after stitching fails the stage.
 
 The placement stage repairs design rules, tie fanout and setup at SS, and

@@ -71,17 +71,6 @@ proc remove_dangling {net} {
   odb::dbNet_destroy $net
 }
 
-# Name of the cell that drives a flop's clock pin, or the clock net's name
-proc clock_driver {inst} {
-  set net [[$inst findITerm CLK] getNet]
-  foreach iterm [$net getITerms] {
-    if {[$iterm isOutputSignal]} {
-      return [[$iterm getInst] getName]
-    }
-  }
-  return [$net getName]
-}
-
 # Input pin of the buffer that drives a port net, or NULL
 proc port_buffer_input {net} {
   if {$net eq "NULL"} {
@@ -173,31 +162,7 @@ foreach clock [lsort [dict keys $flops]] {
       set key [expr {$band % 2 ? -$x : $x}]
       lappend keyed [list $inst $band $key]
     }
-    set walk [lsort -integer -index 1 [lsort -integer -index 2 $keyed]]
-
-    # Flops behind one clock gate are stitched together, in walk order, and
-    # the gates follow the mean walk position of their flops. A chain that
-    # hops between gates at every step carries the skew between gated
-    # branches into each shift path, which took about 3,200 hold cells in
-    # the slice (R22).
-    set groups [dict create]
-    set position 0
-    foreach entry $walk {
-      set inst [lindex $entry 0]
-      dict lappend groups [clock_driver $inst] [list $position $inst]
-      incr position
-    }
-    set group_order {}
-    dict for {driver group_flops} $groups {
-      set total [tcl::mathop::+ {*}[lmap flop $group_flops {lindex $flop 0}]]
-      lappend group_order [list $driver [expr {double($total) / [llength $group_flops]}]]
-    }
-    set ordered {}
-    foreach group [lsort -real -index 1 $group_order] {
-      foreach flop [dict get $groups [lindex $group 0]] {
-        lappend ordered [list [lindex $flop 1]]
-      }
-    }
+    set ordered [lsort -integer -index 1 [lsort -integer -index 2 $keyed]]
 
     set previous [port_net $block "scan_in\[$bit\]"]
     foreach entry $ordered {
