@@ -34,6 +34,10 @@ views of R22 and R30 in a build folder of its own. R31's figures are those of it
 from -134.8 ps to +0.0 ps). Its stage then failed the placement check
 (DPL-0033), because the repair had upsized a departing-stage register that
 stands fixed in its box, and wrote no database.
+R32 to R34 were stopped after their tree stage, whose taps missed their
+targets (record r32), and their slack is the tree stage's. R35 and R36 failed
+their global-route stage on overflow, R35 after its repair, whose figures
+are given, and R36 before it.
 
 ===  =====  =======  ============  ======  ======  ========  ======  ========  =======  ==========
 Run  Level  Commit   Stage         Record  WNS     TNS       Hold    Overflow  DRC      Area (um2)
@@ -69,6 +73,11 @@ R28  top    dbead18  ECO           r25     -       -         -       -         4
 R29  top    cfec905  global route  r29     -418.6  -76,046   -165.8  60        -        4,396
 R30  slice  cfec905  detail route  r29     -       -         -       219       14       4,331
 R31  slice  68df7a5  global route  r29     +0.0    0         -36.8   0         -        -
+R32  slice  a8e2a2f  clock tree    r32     +0.1    0.0       -54.6   -         -        -
+R33  slice  356ccb5  clock tree    r32     +0.8    0.0       -19.1   -         -        -
+R34  top    356ccb5  clock tree    r32     +2.4    0.0       -6.5    -         -        -
+R35  slice  ff5b666  global route  r32     +0.6    0.0       -13.3   263       -        -
+R36  top    ff5b666  global route  r32     -       -         -       71        -        -
 ===  =====  =======  ============  ======  ======  ========  ======  ========  =======  ==========
 
 2 Sign-off runs
