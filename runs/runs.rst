@@ -36,8 +36,7 @@ from -134.8 ps to +0.0 ps). Its stage then failed the placement check
 stands fixed in its box, and wrote no database.
 R32 to R34 were stopped after their tree stage, whose taps missed their
 targets (record r32), and their slack is the tree stage's. R35 and R36 failed
-their global-route stage on overflow, R35 after its repair, whose figures
-are given, and R36 before it.
+their global-route stage on overflow, before its repair.
 
 ===  =====  =======  ============  ======  ======  ========  ======  ========  =======  ==========
 Run  Level  Commit   Stage         Record  WNS     TNS       Hold    Overflow  DRC      Area (um2)
@@ -76,7 +75,7 @@ R31  slice  68df7a5  global route  r29     +0.0    0         -36.8   0         -
 R32  slice  a8e2a2f  clock tree    r32     +0.1    0.0       -54.6   -         -        -
 R33  slice  356ccb5  clock tree    r32     +0.8    0.0       -19.1   -         -        -
 R34  top    356ccb5  clock tree    r32     +2.4    0.0       -6.5    -         -        -
-R35  slice  ff5b666  global route  r32     +0.6    0.0       -13.3   263       -        -
+R35  slice  ff5b666  global route  r32     -       -         -       263       -        -
 R36  top    ff5b666  global route  r32     -       -         -       71        -        -
 ===  =====  =======  ============  ======  ======  ========  ======  ========  =======  ==========
 
