@@ -487,8 +487,12 @@ the share of a layer's tracks that the router keeps in reserve.
 Setting               Slice                            Top
 ====================  ===============================  ===============================================
 ``grt_guard_layer``   M6                               none
-``grt_adjustments``   M2 0.3, M3 0.2, M4 0.3, M5 0.2   M2 to M5 0.3, M6 and M7 0.1
+``grt_adjustments``   M2 0.3, M3 0.2, M4 0.3, M5 0.2   M2 to M5 0.3, M6 0.0, M7 0.1
 ====================  ===============================  ===============================================
+
+FastRoute halves a transition layer over every gcell that a macro obstructs on
+the layer below. At the top this is M6 over the slices, which keeps 4 of its 9
+tracks a gcell there, so M6 has no reserve of its own.
 
 The guard layer (specification, section 8.5) carries no wire. A guide that
 global routing still leaves on it is moved to the top routing layer before the

@@ -75,10 +75,15 @@ set m8_m9_cut_pitch    0.114
 # Global route
 # =============================================================================
 
-# M6 and M7 keep a reserve of 10%. Each M8 strap's via stacks leave an M6
-# gcell row over the slices with about a third of its tracks, and with 30%
-# reserved those rows kept 2 tracks and carried 3,347 overflow (R19).
-set grt_adjustments   {M2 0.3 M3 0.3 M4 0.3 M5 0.3 M6 0.1 M7 0.1}
+# FastRoute halves M6 as a transition layer over every gcell that a slice
+# obstructs on M5, which leaves it 4 of its 9 tracks there, and a reserve of
+# 10% rounded that down to 3. The slice buses then crowded into the row
+# channel, where M4 and M6 overflowed (R29). M6 keeps no reserve, because the
+# halving already holds back more than half of it over the slices. A reserve
+# kept in the channels alone still overflowed there.
+# The M8 via stacks cut M6 to 1 or 2 tracks in single gcells only, one per
+# supply pin and strap.
+set grt_adjustments   {M2 0.3 M3 0.3 M4 0.3 M5 0.3 M6 0.0 M7 0.1}
 
 # =============================================================================
 # Clock tree and repair
