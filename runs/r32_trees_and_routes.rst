@@ -1,0 +1,119 @@
+==================================================
+R31 to R38: clock taps, scan order and global route
+==================================================
+
+1 Changes before the runs
+=========================
+
+The runs from R31 on share four changes that were made for causes read from
+R29 and R30.
+
+- The final stage reads the ECO's database (commit b42b97f), so GDS, views and
+  sign-off include the ECO's repair.
+- Each level estimates its wires with its own layer RC table, fitted to
+  OpenRCX on R22 (slice) and R25 (top), in place of the kit's (commit 9fa50fa).
+- The multicast pin wires are kept from the resizer (commit d6b39c6). In R29 the
+  hold repair had put two HB4 cells on each of several ``mc_in`` pin wires, away
+  from the channel, and the worst setup path then ran through them.
+- Cells that the flow fixes are legalized with the rest after each repair and
+  fixed again (commit 79c7a0d). R31's global-route stage had failed its placement
+  check after the repair upsized a departing-stage register in its box::
+
+      [WARNING DPL-0005] Overlap check failed (1).
+       u_dep_buffer.u_stage.word_q\[0\]_reg (SDFHx1_ASAP7_75t_R) overlaps u_dep_buffer.u_stage.valid_q_reg (SDFHx4_ASAP7_75t_R)
+      [ERROR DPL-0033] detailed placement checks failed.
+
+2 Clock pin slew in the slice
+=============================
+
+R30's routed slice was extracted with OpenRCX and its clock pins timed at TT
+with the func constraints. 41 pins lie over the 60 ps limit. They fall into
+three groups::
+
+    g_lane[2].u_lane.u_decide.position_last_q_reg/CLK   166.6  clkbuf_3_7__f_g_lane[2].u_lane.u_decide.position_clk/Y
+    g_lane[2].u_lane.g_hold[3].u_hold_gate.u_cell/CLK   141.9  clktap_23/Y
+    u_io.u_term_in_gate.u_cell/CLK                      132.2  clktap_38/Y
+    g_lane[0].u_lane.u_decide.box_set_q_reg/CLK          95.0  clkbuf_2_2_0_clk_regs/Y
+
+Ten clock gates are fed by a tap buffer that stands at its tree net's driver,
+up to 150 um from the gate (``clktap_38`` at (77.3, 116.0) um drives the gate at
+(40.6, 3.7) um). 30 registers sit on leaves of lane 2's position clock whose
+wires run far around the SRAM columns. One register hangs directly on an inner
+tree net 70 um from its driver.
+
+Two tap placements were tried against the first group. With each tap beside
+its sink and only tree nets without clock pins as sources (R32), the taps
+missed their targets by up to 167 ps and the tree's hold at FF fell to
+-54.6 ps. With every tree net as a source (R33) the slice's taps still missed
+by up to 75 ps, and at the top (R34) a slice clock pin came 178 ps late. A tap
+beside its sink hangs a long unbuffered branch on the tree net, which the
+tap's delay model does not follow. The taps were returned to the driver
+(commit ff5b666), and the clock pin slew stays open.
+
+3 Scan order by clock gate
+==========================
+
+In R22 about 3,200 of the slice's hold cells stood on scan inputs. The chains
+were stitched by location alone, and 3,700 of the 5,453 shift paths crossed
+from one clock gate's registers to another's, so the skew between gated
+branches fell on each of them. Stitching each gate's flops together (commit
+31a7af1) cut the crossings to 82 and the tree stage's buffers from 7,603
+(R31) to 4,895 (R35). The chains grew from 7.1 to 18.7 mm of wire, and R35's
+global route overflowed by 263 (203 on M4) at the SRAM corners of lane channel
+A, against none in R31. The stitch by location was restored (commit e5438a4),
+and R37 again routed with no overflow. The hold cells on scan inputs stay
+open.
+
+4 Global route of the top
+=========================
+
+The top's first global route overflowed by 85 in R29 and took 68 minutes. The
+overflow lay in the row channel between the spine and the slice columns (M4
+and M6, at about 93% of the channel's horizontal tracks) and, in a few gcells,
+at the multicast pins. FastRoute treats M6 as a transition layer and halves
+its capacity over every gcell that a slice obstructs on M5, from 9 tracks to
+4, and the 10% reserve rounded that to 3. The slice buses were then pushed
+into the row channel. With no M6 reserve (commit 1d04981), the first global
+route on R29's tree ended with no overflow after 11 iterations (trial R38).
+A reserve kept only in the channels, or only over the slices, still
+overflowed.
+
+The following table compares R38 with R29. Slack is the stage's own estimate.
+
+===================================  ===========  ===========
+Figure                               R29          R38
+===================================  ===========  ===========
+first global route overflow          85           0
+overflow after repair                60           0
+setup before repair                  -322.6 ps    -105.4 ps
+setup after repair                   -418.6 ps    -92.1 ps
+hold at FF after repair              -165.8 ps    -7.0 ps
+wire length                          898,273 um   709,266 um
+stage run time                       4,107 s      561 s
+===================================  ===========  ===========
+
+The repair in R38 ran as the committed flow's incremental repair. The earlier
+note that M8 via stacks leave M6 a third of its tracks (run R19) was wrong
+about the cause. They cut M6 to one or two tracks in single gcells only.
+
+5 The top's tree at two corners
+===============================
+
+On R29's placement the tree stage was rerun in a folder of its own with taps
+balanced against sign-off's mean at SS and FF together, every gate and slice
+pin tapped through repeater chains at most 80 um apart, and six delay buffers
+at the clock port. The slice pins came within 20 ps of their target at both
+corners, against up to 81 ps late before, and the stage's hold at FF rose from
+-33.1 to -5.2 ps. The port registers spread further at SS, though, from
+-22.7 to +53.4 ps around the mean (128 over 45.5 ps, against one in R29),
+because the chains that cross slices 2 and 6 were moved around the SRAMs by
+legalization. The mean arrival rose by 98 ps at SS. The change was not taken,
+and the committed tree is R29's with the taps at their drivers. The
+port-register skew stays open.
+
+6 Not run
+=========
+
+R32 to R34 were stopped after their tree stage and R35 and R36 failed their
+global route, so none of them was routed or signed off. R38 did not go beyond
+global route. No clock pin slew was measured on a tree after R30.
