@@ -74,7 +74,7 @@ R27  slice  67b1d72  ECO           r25     -       -         -       -         2
 R28  top    dbead18  ECO           r25     -       -         -       -         428      -
 R29  top    cfec905  global route  r29     -418.6  -76,046   -165.8  60        -        4,396
 R30  slice  cfec905  detail route  r29     -       -         -       219       14       4,331
-R31  slice  68df7a5  global route  r29     +0.0    0         -36.8   0         -        -
+R31  slice  68df7a5  global route  r32     +0.0    0         -36.8   0         -        -
 R32  slice  a8e2a2f  clock tree    r32     +0.1    0.0       -54.6   -         -        -
 R33  slice  356ccb5  clock tree    r32     +0.8    0.0       -19.1   -         -        -
 R34  top    356ccb5  clock tree    r32     +2.4    0.0       -6.5    -         -        -
