@@ -71,10 +71,13 @@ set bank_macro          fakeram_256x64
 set macro_halo_x        2.0
 set macro_halo_y        2.16
 
-# M5 is closed to signals over every macro and this far beyond its pin edge.
-# A V4 closer to the edge would put its M4 pad within the wide-metal spacing
-# of the macro (0.072 um), and half a pad is 0.023 um.
+# M5 is closed over a strip of every macro along its pin edge, and this far
+# beyond the edge. A V4 closer to the edge would put its M4 pad within the
+# wide-metal spacing of the macro (0.072 um), and half a pad is 0.023 um.
+# The rest of the macro stays open on M5 for nets that run north or south
+# over it, the clock tree's among them.
 set macro_route_margin  0.096
+set macro_route_strip   2.0
 
 # The strip under the inner column pair carries the nets between the two
 # channels that do not take the corridor, so its density is capped just under

@@ -36,13 +36,16 @@ pdngen
 # =============================================================================
 # A macro obstructs all of M4, so a signal that turns down from M5 over it
 # has no legal landing, and the detailed router leaves it as an M4 short or
-# spacing error at the pin edge (R22, 20 violations). The keep-out is drawn
-# after pdngen, which otherwise drops the strap vias onto the macros and
-# fails (PDN-0233).
+# spacing error at the pin edge (R22, 20 violations). The keep-out covers a
+# strip along the pin edge only. Over the whole macro it pushed the clock
+# tree onto M2 and M3 around the macro columns, with up to 199 ps of wire on
+# one net at FF (R37). The keep-out is drawn after pdngen, which otherwise
+# drops the strap vias onto the macros and fails (PDN-0233).
 
 set block         [ord::get_db_block]
 set keepout_layer [[ord::get_db_tech] findLayer $max_routing_layer]
 set margin        [ord::microns_to_dbu $macro_route_margin]
+set strip         [ord::microns_to_dbu $macro_route_strip]
 foreach inst [$block getInsts] {
   if {![[$inst getMaster] isBlock]} {
     continue
@@ -57,8 +60,10 @@ foreach inst [$block getInsts] {
     }
   }
   if {$pin_x == $x_lo} {
+    set x_hi [expr {$x_lo + $strip}]
     set x_lo [expr {$x_lo - $margin}]
   } else {
+    set x_lo [expr {$x_hi - $strip}]
     set x_hi [expr {$x_hi + $margin}]
   }
   odb::dbObstruction_create $block $keepout_layer $x_lo [$box yMin] $x_hi [$box yMax]
