@@ -111,9 +111,32 @@ legalization. The mean arrival rose by 98 ps at SS. The change was not taken,
 and the committed tree is R29's with the taps at their drivers. The
 port-register skew stays open.
 
-6 Not run
+6 Clock tree under the SRAM keep-out
+===================================
+
+R37 was the first slice to route with the M5 keep-out over the whole of each
+SRAM. Its detailed route ended with no violation after eight iterations in
+about 20 minutes, against 20 violations at the SRAM pins in R22. Its timing on
+OpenRCX extraction was far off, though::
+
+    eco: before repair, setup WNS -246.7 ps, hold WNS -250.5 ps
+
+The worst hold path shows the cause in the capture clock at FF::
+
+     48.49    9.49   19.29  158.59 ^ clkbuf_1_0__f_clk/Y (BUFx12f_ASAP7_75t_R)
+     28.70   27.78  198.77  357.35 ^ delaybuf_18_clk/Y (BUFx12f_ASAP7_75t_R)
+
+A macro obstructs M4, and with M5 closed over it as well, a clock net has no
+way over a macro column. The global route of the net behind
+``clkbuf_1_0__f_clk`` used 112 M2 guides and 61 M3 guides, against 5 and 5
+in R22, and ran round the columns. The keep-out now covers only a strip of
+2 um along each SRAM's pin edge (commit 6c3c1b2), which is where R22's
+violations lay, and leaves the rest of each SRAM open on M5 for nets that run
+north or south over it.
+
+7 Not run
 =========
 
 R32 to R34 were stopped after their tree stage and R35 and R36 failed their
-global route, so none of them was routed or signed off. R38 did not go beyond
-global route. No clock pin slew was measured on a tree after R30.
+global route, so none of them was routed or signed off. R37's ECO was stopped
+in its repair, and R38 did not go beyond global route. No clock pin slew was measured on a tree after R30.

@@ -36,8 +36,9 @@ from -134.8 ps to +0.0 ps). Its stage then failed the placement check
 stands fixed in its box, and wrote no database.
 R32 to R34 were stopped after their tree stage, whose taps missed their
 targets (record r32), and their slack is the tree stage's. R35 and R36 failed
-their global-route stage on overflow, before its repair. R37's slack is before
-its repair. R38 is a trial of the top's global-route stage on the tree of R29
+their global-route stage on overflow, before its repair. R37's slack is from
+OpenRCX extraction of its routed database, read by its ECO stage, which was
+stopped in its repair. R38 is a trial of the top's global-route stage on the tree of R29
 with no M6 reserve (commit 1d04981 makes it the setting), run in a build
 folder of its own with two threads.
 
@@ -80,7 +81,7 @@ R33  slice  356ccb5  clock tree    r32     +0.8    0.0       -19.1   -         -
 R34  top    356ccb5  clock tree    r32     +2.4    0.0       -6.5    -         -        -
 R35  slice  ff5b666  global route  r32     -       -         -       263       -        -
 R36  top    ff5b666  global route  r32     -       -         -       71        -        -
-R37  slice  e5438a4  global route  r32     -217.6  -         -       0         -        -
+R37  slice  e5438a4  detail route  r32     -246.7  -42,353   -250.5  0         0        -
 R38  top    b42b97f  global route  r32     -92.1   -         -7.0    0         -        -
 ===  =====  =======  ============  ======  ======  ========  ======  ========  =======  ==========
 
