@@ -67,73 +67,54 @@ sign-off's SS parasitics that spread is 56.8 ps in the slice (350.5 to
 
 ## Status
 
+The recorded sign-off runs are still R22 (slice) and R25 (top), and both fail.
+Later runs changed the flow and reached routing, but none has been signed
+off yet. The figures of every run are in `runs/runs.rst`, and records R29 and
+R32 give the causes and the tool's lines.
+
 Closed: the specification, the RTL of every unit with all 65 SRAMs, the
 self-checking testbench and its reference model (all runs passing under
 `signoff run` at both levels, with coverage and mutants), constraints for the
-func, capture and shift modes, and the flow's stages from synthesis to GDS.
-Both levels are routed to GDS: the slice with 20 M4 violations (R22), the top
-with none (R25). `signoff run` has run whole at both levels with `--record`.
-The project's own checks have all run on the two final databases: scan shift
-passes through the slice's 4 chains and the top's 37 (5,863 top flops), the
-four-state run passes (no unknown control output in 2,400 cycles), the cell
-count and SLVT share pass, and the layout figures pass their channel limits
-and give utilization, insertion delay and skew at the port registers. Flat
-timing, the RC table and the stage margins fail.
+func, capture and shift modes, and the flow's stages from synthesis to GDS,
+now with the ECO in the chain (the final stage reads `5_eco.odb`). The size
+check passes on R22 and R25 (202,954 cells in all against the plan as
+corrected at RTL freeze, +0.0%; the original estimate was about 178,000,
++14.0%). `make handoff` writes the hand-off views of both levels (section
+Building). The project's own checks ran on R22 and R25: scan shift passes
+through all 41 chains, the four-state run passes, the cell count and SLVT share
+pass, and the layout figures pass their channel limits.
 
 Open, each with its figure in `signoff/pending`:
 
-- the slice (R22): setup -124.1 ps and hold -6.4 ps, 20 M4 violations at SRAM
-  pins with the matching LVS short, and slew at 20 data and 46 clock pins;
-- the top (R25) was routed from a global route without repair, because the
-  stage's repair re-ran the global router over the whole top for each
-  repeater and made no progress in 50 minutes; setup -442.2 ps, hold
-  -123.5 ps and 1,685 slew misses follow, mostly on the multicast, whose port
-  buffers were legalized into the row channel up to 86 um from their pins,
-  and on the departure merge;
-- the top's row-channel rows at its edges reach the supply grid only far away
-  (VSS drop 58.3%), the port-register skew is 117.5 ps at SS, and the clock
-  skew between top and slice registers is 306.8 ps in flat timing;
-- the ECO stage now reroutes incrementally (R27), but the final stage does not
-  read its database yet, and its trial on the top (R28) was stopped in the
-  third pass of its route (428 violations), so its effect on slack is not
-  known;
-- the layer RC table and the placement and tree stage margins miss at both
-  levels.
-
-The size check compares synthesized cells with the plan as corrected at RTL
-freeze and passes on R22 and R25 (202,954 in all, +0.0%; the original estimate
-was about 178,000, +14.0%). The routed databases hold 279,278 cells, and the
-check counts the flow's additions by kind: hold cells are most of the slice's
-growth (4,941 of 8,772) and repair buffers most of the top's (3,447 of 6,148).
-
-Since the recorded sign-off runs, commit cfec905 placed the multicast's
-stages and port buffers in the column channels at their pins' height, moved
-clock gates and slice clock pins onto early taps of the tree, and ended the
-row channel's straps short of the slices so that they reach its outer rails.
-Its trials (R29 top to global route on R22's slice views, R30 slice to
-detailed route, record `runs/r29_channels.rst`) did not replace R22 and R25:
-
-- the top's setup before global-route repair improved from -596.9 to -322.6 ps,
-  but hold repair put two delay cells on each of several multicast input
-  ports, away from the channel, and the worst path is still `mc_in_data`
-  (-418.6 ps after a repair on placement estimates);
-- global-route overflow rose to 85 in the top and 177 in the slice, at the
-  slice's SRAM pin edges, and the repair on placement estimates was worse at
-  both levels, so the stage is back to its incremental repair;
-- the slice's tree hold at FF improved from -26.3 to +5.6 ps, and its detailed
-  route ended with 14 violations at the SRAM pins (R22: 20); those come from
-  signal nets that the global router sends over an SRAM on M5, and with an M5
-  keep-out over each SRAM (commit 7783096) the slice's global route has no
-  overflow (R31, from synthesis at commit 68df7a5; its repair and route have
-  not run yet);
-- the slice's insertion delay cannot reach the plan's 250 ps with the tree
-  builder's options; each clock gate would have to stand beside its registers;
-- the departure merge's buffering is derived in the specification (section
-  5.4) and measured by the bench run `dep_bursts`: two words a slice and a
-  three-word queue are the least that keep `dep_*` at one word a cycle, so the
-  merge is not cut;
-- a per-level layer RC table fitted to OpenRCX (R22, R25) is generated by
-  `make rc-fit`, but the flow does not read it yet.
+- Slice routing at the SRAM pins. A keep-out of M5 over each whole SRAM routed
+  with no violation (R37, commit e5438a4), but the clock tree could then not
+  cross the macro columns and ran round them on M2 and M3, so R37 read setup
+  -246.7 ps and hold -250.5 ps on extracted wires. The keep-out now covers a
+  2-um strip along each pin edge (commit 6c3c1b2). Its global route
+  overflowed by 63 (R40), so R41 takes it on to detailed route as a trial
+  (`GRT_ALLOW_CONGESTION=1`).
+- Slice timing (R22: setup -124.1 ps, hold -6.4 ps) and clock pin slew at TT
+  (41 pins over 60 ps on R30). The slew comes from clock taps that stand at
+  their tree net's driver, up to 150 um from the clock gate, and from leaf
+  wires round the SRAM columns. Taps beside their sinks missed their delay
+  targets by up to 75 ps (R33) and were withdrawn.
+- The slice's insertion delay of about 400 ps against the plan's 250 ps. No
+  option of the tree builder gave less than 357 ps.
+- About 3,200 slice hold cells on scan inputs. Chains stitched by clock gate
+  removed 2,700 buffers but overflowed the global route (R35) and were
+  withdrawn.
+- Top timing and skew (R25: setup -442.2 ps, hold -123.5 ps, port-register
+  skew 117.5 ps at SS). With no M6 reserve in global routing (commit 1d04981)
+  the top's first global route has no overflow and the stage's own repair
+  finishes: on R29's tree, setup -92.1 ps and hold -7.0 ps after repair
+  (trial R38), against -418.6 and -165.8 ps in R29. R39 takes the top to
+  detailed route on the slice views of R22.
+- The top's power grid (R25: VSS 58.3% at the row channel's outer rows, VDD
+  2.42% against 2%). The row-channel straps and centred bumps of commit
+  cfec905 have not had an IR run.
+- Flat timing, the layer RC table and the stage margins. The flow now reads
+  each level's own RC table, fitted to OpenRCX on R22 and R25 (commit
+  9fa50fa), and the table is still to be measured on a final run.
 
 ## RTL freeze
 
@@ -152,18 +133,36 @@ alone decides sign-off), `openroad`, `yosys` with `read_slang`, `verilator`,
 | Command | Result |
 |---|---|
 | `make ci` | the test command: sign-off's lock, design, bench, coverage and mutants checks at both levels, the slice flow through global placement, the early sign-off runs and the floorplan check |
-| `make gds-tmu_slice` | the slice from synthesis to GDS in `build/flow/tmu_slice/` (stages `synth`, `floorplan`, `pdn`, `gpl`, `place`, `cts`, `grt`, `route`, `final`, `gds`) |
-| `make eco-tmu_slice` | OpenRCX extraction of the routed slice in a session of its own, then timing repair and an incremental route (`5_eco.odb`), not yet read by `final` |
+| `make gds-tmu_slice` | the slice from synthesis to GDS in `build/flow/tmu_slice/` (stages `synth`, `floorplan`, `pdn`, `gpl`, `place`, `cts`, `grt`, `route`, `eco`, `final`, `gds`) |
+| `make eco-tmu_slice` | OpenRCX extraction of the routed slice in a session of its own, then timing repair and an incremental route (`5_eco.odb`), which `final` reads |
 | `make views-tmu_slice` | the slice's abstract and one Liberty a corner for the top, from its final database (`VIEW_SOURCE=4_cts` for an early top) |
 | `make gds-tmu_top` | the top from synthesis to GDS in `build/flow/tmu_top/` |
 | `make signoff` | both levels to GDS, `signoff run` at each level, and the project's own checks (`make own-checks`) |
+| `make handoff` | the hand-off views of both levels in `build/handoff/LEVEL/` and a listing `build/handoff/MANIFEST.txt` (below) |
 
 Global routing leaves up to 50 overflowed gcells to the detailed router. A
 trial may go on with any overflow and without repair on routed estimates
 (`GRT_ALLOW_CONGESTION=1 GRT_REPAIR=0`). Such settings are not part of a
-stage's inputs. The top's trials R19 and R21 use them, and R25's route starts
-from a global route with `GRT_REPAIR=0`. `make` from a clean checkout runs
-the repair, which did not finish on the top in 50 minutes (R25).
+stage's inputs. The top's trials R19 and R21 use them, R25's route starts
+from a global route with `GRT_REPAIR=0`, and the slice's R41 from one with
+`GRT_ALLOW_CONGESTION=1`. `make` from a clean checkout runs the repair, which
+finished on the top in the trial R38 once the first global route had no
+overflow.
+
+`make handoff` writes, for each level, the GDS, the abstract LEF, one Liberty
+a corner (SS, TT and FF, each from a session of its own), the netlist, the
+SPEF, and the SDC of the func, capture and shift modes. The kit has one set of
+extraction rules, so one SPEF serves every corner. The slice's LEF and
+Liberty are the views that the top reads. None of these files is committed.
+
+| File in `build/handoff/LEVEL/` | Content |
+|---|---|
+| `LEVEL.gds` | layout, from `6_final.gds` |
+| `LEVEL.lef` | abstract |
+| `LEVEL_SS.lib`, `LEVEL_TT.lib`, `LEVEL_FF.lib` | timing model per corner, written without port drivers and loads |
+| `LEVEL.v` | netlist without taps and fillers |
+| `LEVEL.spef` | OpenRCX parasitics |
+| `LEVEL_func.sdc`, `LEVEL_capture.sdc`, `LEVEL_shift.sdc` | constraints of each mode as read, port delays against a named reference register |
 
 ## Documents
 
