@@ -40,7 +40,10 @@ their global-route stage on overflow, before its repair. R37's slack is from
 OpenRCX extraction of its routed database, read by its ECO stage, which was
 stopped in its repair. R38 is a trial of the top's global-route stage on the tree of R29
 with no M6 reserve (commit 1d04981 makes it the setting), run in a build
-folder of its own with two threads.
+folder of its own with two threads. R39 is the top on the slice views of R22,
+and its figures are the global-route stage's report after repair. R40
+failed its global route on overflow, and R41 is the same database taken on
+with ``GRT_ALLOW_CONGESTION=1``, with the stage's report after repair.
 
 ===  =====  =======  ============  ======  ======  ========  ======  ========  =======  ==========
 Run  Level  Commit   Stage         Record  WNS     TNS       Hold    Overflow  DRC      Area (um2)
@@ -83,6 +86,9 @@ R35  slice  ff5b666  global route  r32     -       -         -       263       -
 R36  top    ff5b666  global route  r32     -       -         -       71        -        -
 R37  slice  e5438a4  detail route  r32     -246.7  -42,353   -250.5  0         0        -
 R38  top    b42b97f  global route  r32     -92.1   -         -7.0    0         -        -
+R39  top    1d04981  global route  r32     -62.9   -5,341    -90.5   0         -        4,408
+R40  slice  6c3c1b2  global route  r32     -       -         -       63        -        -
+R41  slice  6c3c1b2  global route  r32     -85.3   -14,888   -19.8   63        -        4,417
 ===  =====  =======  ============  ======  ======  ========  ======  ========  =======  ==========
 
 2 Sign-off runs
