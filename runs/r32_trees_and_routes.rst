@@ -134,6 +134,25 @@ in R22, and ran round the columns. The keep-out now covers only a strip of
 violations lay, and leaves the rest of each SRAM open on M5 for nets that run
 north or south over it.
 
+With the strip (R40) the first global route overflowed by 63, 37 on M4 and
+26 on M5, in gcells along the strip such as (14.25 to 16.53, 108.87) um at the
+first term bank's pin edge, and the stage failed on its limit of 50. The same
+database was taken on as a trial with ``GRT_ALLOW_CONGESTION=1`` (R41). Its
+clock nets kept to M4 and M5 again, and the stage's estimates came back to the
+range of earlier runs, as the following table shows. Slack is the
+global-route stage's own estimate in picoseconds.
+
+======================================  ===========  ===========
+Figure                                  R37          R41
+======================================  ===========  ===========
+M5 closed over                          whole SRAM   2-um strip
+first global route overflow             0            63
+setup before repair                     -217.6       -144.8
+setup after repair (repair's figure)    -13.0        -3.5
+setup in the stage report               -373.9       -85.3
+hold at FF in the stage report          -336.5       -19.8
+======================================  ===========  ===========
+
 7 Not run
 =========
 
