@@ -153,6 +153,12 @@ setup in the stage report               -373.9       -85.3
 hold at FF in the stage report          -336.5       -19.8
 ======================================  ===========  ===========
 
+R41's detailed route ended with 14 violations after 64 iterations, and its
+timing on OpenRCX extraction was setup -57.2 ps and hold -15.5 ps before the
+ECO (R22: -124.1 and -6.4 ps after its route)::
+
+    eco: before repair, setup WNS -57.2 ps, hold WNS -15.5 ps
+
 7 Not run
 =========
 

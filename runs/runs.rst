@@ -43,7 +43,8 @@ with no M6 reserve (commit 1d04981 makes it the setting), run in a build
 folder of its own with two threads. R39 is the top on the slice views of R22,
 and its figures are the global-route stage's report after repair. R40
 failed its global route on overflow, and R41 is the same database taken on
-with ``GRT_ALLOW_CONGESTION=1``, with the stage's report after repair.
+with ``GRT_ALLOW_CONGESTION=1``. R41's slack is from OpenRCX extraction of its
+routed database, read by its ECO stage before repair.
 
 ===  =====  =======  ============  ======  ======  ========  ======  ========  =======  ==========
 Run  Level  Commit   Stage         Record  WNS     TNS       Hold    Overflow  DRC      Area (um2)
@@ -88,7 +89,7 @@ R37  slice  e5438a4  detail route  r32     -246.7  -42,353   -250.5  0         0
 R38  top    b42b97f  global route  r32     -92.1   -         -7.0    0         -        -
 R39  top    1d04981  global route  r32     -62.9   -5,341    -90.5   0         -        4,408
 R40  slice  6c3c1b2  global route  r32     -       -         -       63        -        -
-R41  slice  6c3c1b2  global route  r32     -85.3   -14,888   -19.8   63        -        4,417
+R41  slice  6c3c1b2  detail route  r32     -57.2   -         -15.5   63        14       4,417
 ===  =====  =======  ============  ======  ======  ========  ======  ========  =======  ==========
 
 2 Sign-off runs
