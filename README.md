@@ -32,6 +32,7 @@ The slice's figures come from R22 (built at commit c2c183e, signed off at
 | Core clock at SS, placed slice | 909 ps, WNS at most 45 ps short | WNS +4.0 ps | R16 |
 | Core clock at SS, slice on routed estimates | 909 ps | WNS -135.4 ps, hold at FF -6.1 ps | R20 |
 | Core clock, routed slice at sign-off | 909 ps, hold at FF | WNS -124.1 ps, hold at FF -6.4 ps | R22 |
+| Core clock, routed slice on OpenRCX before its ECO | 909 ps, hold at FF | WNS -57.2 ps, hold at FF -15.5 ps | R41 |
 | Core clock at SS, placed top | 909 ps, WNS at most 45 ps short | WNS +4.0 ps | R25 |
 | Core clock at SS, top after the clock tree | 909 ps | WNS +0.1 ps, hold at FF +1.4 ps | R25 |
 | Core clock, routed top at sign-off | 909 ps, hold at FF | WNS -442.2 ps, hold at FF -123.5 ps, without repair after global route | R25 |
@@ -42,9 +43,9 @@ The slice's figures come from R22 (built at commit c2c183e, signed off at
 | SRAMs | 65 | 65 | R04 |
 | SLVT share per level | at most 35% | slice 2.6%, top 0.7% | R22, R25 |
 | Slice starting utilization | 52% | 51.3% of the row area | R16 |
-| Slice global route | no overflow | 8 overflow | R20 |
-| Slice detailed route | no violation | 20 on M4 | R22 |
-| Top global route | no overflow | 8 overflow | R25 |
+| Slice global route | no overflow | none with M5 closed over each SRAM, 63 with a 2-um strip closed | R37, R40 |
+| Slice detailed route | no violation | none with M5 closed over each SRAM, 14 M4 shorts at one term bank's pin edge with the strip | R37, R41 |
+| Top global route | no overflow | none, before and after repair | R38, R39 |
 | Top detailed route | no violation | none, after 6 iterations (route stage 60 minutes on 10 threads) | R25 |
 | Channels between slices | at most 12 um | 11.95 um columns, 11.88 um rows | R25 |
 | Block aspect | 1.5:1 | 1.50:1 (497.34 x 331.56 um) | R25 |
