@@ -843,6 +843,13 @@ hold 38% of the slice's M5 tracks. The router is therefore given M6 as its top
 layer with no capacity, and no wire is routed on M6. The global-route trial
 reserves 30% of the tracks on M2 to M5.
 
+A macro obstructs all of M4, so a signal that turns down from M5 over a macro
+has no legal landing. M5 is therefore closed to routing over a strip of 2 um
+along each SRAM's pin edge and 0.096 um beyond it. Closed over the whole SRAM
+(run R37), the keep-out routed with no violation, but the clock tree then had
+no way across a macro column and ran round the columns on M2 and M3. With the
+strip (run R41), 14 M4 shorts remain at one term bank's pin edge.
+
 8.6 Pins
 --------
 
