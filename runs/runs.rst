@@ -44,7 +44,8 @@ folder of its own with two threads. R39 is the top on the slice views of R22,
 and its figures are the global-route stage's report after repair. R40
 failed its global route on overflow, and R41 is the same database taken on
 with ``GRT_ALLOW_CONGESTION=1``. R41's slack is from OpenRCX extraction of its
-routed database, read by its ECO stage before repair.
+routed database, read by its ECO stage before repair, and its second row is
+the whole sign-off run on its final database after the ECO.
 
 ===  =====  =======  ============  ======  ======  ========  ======  ========  =======  ==========
 Run  Level  Commit   Stage         Record  WNS     TNS       Hold    Overflow  DRC      Area (um2)
@@ -90,6 +91,7 @@ R38  top    b42b97f  global route  r32     -92.1   -         -7.0    0         -
 R39  top    1d04981  global route  r32     -62.9   -5,341    -90.5   0         -        4,408
 R40  slice  6c3c1b2  global route  r32     -       -         -       63        -        -
 R41  slice  6c3c1b2  detail route  r32     -57.2   -         -15.5   63        14       4,417
+R41  slice  6c3c1b2  sign-off      r32     -161.6  -         -6.2    -         10       4,376
 ===  =====  =======  ============  ======  ======  ========  ======  ========  =======  ==========
 
 2 Sign-off runs
@@ -112,6 +114,15 @@ markers), levels (the slice's verdict), structure (57 inputs that the
 specification leaves unread) and crossings (the register port's crossings,
 not yet listed). The last two were listed with their reasons afterwards, and
 the pending rows now hold only the run's real misses, each with its figure.
+
+``signoff run signoff/tmu_slice.toml`` ran whole on R41 at commit 6c3c1b2,
+without ``--record``, because R41's global route was taken on with
+``GRT_ALLOW_CONGESTION=1``. Its verdict is SIGNOFF FAIL, with 22 checks
+passed, ir and record failed, and routing, lvs, slack, clocks and electrical
+open on their pending rows. Setup at SS read -161.6 ps and hold at FF -6.2 ps,
+the VSS drop 1.36% against 1%, and clock pin slew at TT 88.0 ps, with 5 pins
+over 60 ps (R22: 46). The project's RC table check passes on R41's final
+database, with every layer from M2 to M5 within 5% of OpenRCX.
 
 3 RTL freeze
 ============

@@ -69,8 +69,13 @@ sign-off's SS parasitics that spread is 56.8 ps in the slice (350.5 to
 ## Status
 
 The recorded sign-off runs are still R22 (slice) and R25 (top), and both fail.
-Later runs changed the flow and reached routing, but none has been signed
-off yet. The figures of every run are in `runs/runs.rst`, and records R29 and
+`signoff run` also ran whole on the slice of R41 (commit 6c3c1b2, on a global
+route taken on with `GRT_ALLOW_CONGESTION=1`, not recorded): SIGNOFF FAIL,
+with 22 checks passed, ir and record failed, and routing, lvs, slack, clocks
+and electrical open on their pending rows. Its layout is
+`runs/images/tmu_slice_r41.png`. The project's RC table check passes on it,
+every layer from M2 to M5 within 5% of OpenRCX. The top of R39 (on R22's slice
+views) routed with no violation and had not reached sign-off at this commit. The figures of every run are in `runs/runs.rst`, and records R29 and
 R32 give the causes and the tool's lines.
 
 Closed: the specification, the RTL of every unit with all 65 SRAMs, the
@@ -94,8 +99,11 @@ Open, each with its figure in `signoff/pending`:
   2-um strip along each pin edge (commit 6c3c1b2). Its global route
   overflowed by 63 (R40), so R41 takes it on to detailed route as a trial
   (`GRT_ALLOW_CONGESTION=1`).
-- Slice timing (R22: setup -124.1 ps, hold -6.4 ps) and clock pin slew at TT
-  (41 pins over 60 ps on R30). The slew comes from clock taps that stand at
+- Slice timing and clock pin slew. R41 reads setup -161.6 ps and hold -6.2 ps
+  after its ECO, against -57.2 and -15.5 ps before it, and the cause of the
+  setup lost in the ECO is not yet traced. 5 clock pins lie over 60 ps at TT,
+  worst 88.0 ps (R22: 46, worst 139.1 ps), and the VSS drop is 1.36% against
+  1%, also not yet traced. The slew comes from clock taps that stand at
   their tree net's driver, up to 150 um from the clock gate, and from leaf
   wires round the SRAM columns. Taps beside their sinks missed their delay
   targets by up to 75 ps (R33) and were withdrawn.
