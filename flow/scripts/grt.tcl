@@ -69,8 +69,12 @@ proc check_overflow {grt_log limit} {
   return [list $congestion $overflow]
 }
 
+# The worst tenth of the nets by slack is routed first and given the layers
+# of least resistance. On R45's top tree this took the setup before repair
+# from -235.7 to -200.6 ps (R49).
 utl::teeStringBegin
 global_route -verbose -congestion_iterations 30 -allow_congestion \
+  -critical_nets_percentage 10 -resistance_aware \
   -congestion_report_file $report_dir/grt_congestion.rpt
 set grt_log [utl::teeStringEnd]
 lassign [check_overflow $grt_log $overflow_limit] congestion overflow
@@ -90,8 +94,29 @@ puts [format "grt: setup WNS %.1f ps before repair" $routed_wns]
 # overflow, no repair pass in 50 minutes). Repair on placement estimates
 # followed by a new global route was worse at both levels (R29, R30), so a
 # trial can still skip the repair (GRT_REPAIR=0) and go to the detailed router.
+#
+# Clock gates and the nets on their enables are kept from this repair. On the
+# top, repair_timing stopped in the incremental router with an edge usage of
+# 65,535 (GRT-0229) at the first multicast gate, on 9, 6 and 3 threads (R45,
+# R49). With the gates alone kept, repair_design could not buffer their
+# enable net (RSZ-3006). What the repair leaves on these nets is taken up by
+# the ECO on the routed database.
 if {![info exists env(GRT_REPAIR)] || $env(GRT_REPAIR) ne "0"} {
   set displacement {80 80}
+  set kept {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![string match ICG* [[$inst getMaster] getName]]} {
+      continue
+    }
+    set net [[$inst findITerm ENA] getNet]
+    foreach object [list $inst $net] {
+      if {![$object isDoNotTouch] && $object ni $kept} {
+        $object setDoNotTouch 1
+        lappend kept $object
+      }
+    }
+  }
+  puts "grt: [llength $kept] clock gates and enable nets kept from the repair"
   global_route -start_incremental -allow_congestion
   repair_design
   repair_timing -setup -setup_margin $grt_setup_margin -repair_tns 100
@@ -100,6 +125,9 @@ if {![info exists env(GRT_REPAIR)] || $env(GRT_REPAIR) ne "0"} {
   set_dont_use $cells(hold_cells)
   legalize $displacement
   global_route -end_incremental -allow_congestion -congestion_report_file $report_dir/grt_congestion_repair.rpt
+  foreach object $kept {
+    $object setDoNotTouch 0
+  }
 }
 global_connect
 

@@ -334,8 +334,18 @@ set side_slots [concat \
     [dbu $south_line] [dbu $pair_pitch] $m8_offsets $m8_keepout] \
   [track_slots $pin_layer_x y [expr {$north_lo + [dbu $pin_corner_space]}] $edge_high \
     [dbu $south_line] [dbu $pair_pitch] $m8_offsets $m8_keepout]]
-spread_pins [port_names {mc_in_*}]  $side_slots $pin_layer_x west
-spread_pins [port_names {mc_out_*}] $side_slots $pin_layer_x east
+
+# Each valid pin stands in the middle of its edge, between the two halves of
+# the data bits, because the stage's valid enables the clock gates of all
+# eight groups along its channel. From the north corner the enable ran 307 um
+# down the west channel to the farthest gate (R49).
+proc multicast_pins {data valid} {
+  set bits [port_names [list $data]]
+  set half [expr {[llength $bits] / 2}]
+  return [concat [lrange $bits 0 [expr {$half - 1}]] [list $valid] [lrange $bits $half end]]
+}
+spread_pins [multicast_pins {mc_in_data*} mc_in_valid]   $side_slots $pin_layer_x west
+spread_pins [multicast_pins {mc_out_data*} mc_out_valid] $side_slots $pin_layer_x east
 
 # term ports north, everything else south, over the spine
 set strap_keepout [dbu [expr {$strap_width / 2 + $pin_clearance}]]
