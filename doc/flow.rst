@@ -95,9 +95,14 @@ setup, hold at FF and setup again are repaired.
 
 Global routing drops the non-default rules of the clock root nets, because
 FastRoute otherwise restarts all its iterations net by net where overflow is
-left. It then repairs design rules, setup and hold on routed estimates within an
-incremental global route. Antennas are checked although the kit's technology
-LEF holds no antenna rules, so that a change of the rules is seen.
+left. The worst tenth of the nets by slack is routed first, on the layers of
+least resistance. The stage then repairs design rules, setup and hold on
+routed estimates within an incremental global route. Clock gates and the nets
+on their enables are kept from that repair, because OpenROAD's incremental
+router stopped on them with an edge usage of 65,535 (GRT-0229, runs R45 and
+R49). The ECO repairs what is left on those nets. Antennas are checked
+although the kit's technology LEF holds no antenna rules, so that a change of
+the rules is seen.
 
 The detailed route stage places fillers and decaps before routing, so that the
 router keeps clear of their shapes. Violations left by the router are counted
@@ -552,6 +557,7 @@ legalizer reach                    80 um                                        
                                                                                         route
 global route overflow limit        50 gcells                                            global route
 congestion iterations              30                                                   global route
+critical nets routed first         10% of the nets, on the layers of least resistance   global route
 tie cell separation                1 um                                                 placement
 =================================  ===================================================  ==================
 

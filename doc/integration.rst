@@ -59,7 +59,8 @@ test                    south, M7    ``scan_en``, ``test_mode``, ``scan_in``,   
 ======================  ===========  ============================================  =====  ===========  ==============
 
 Each multicast bit enters and leaves on the same M6 track, so that it can run
-straight across the die. The west and east pins cover both slice rows and keep
+straight across the die. The valid pins stand in the middle of their edges,
+between data bits 255 and 256. The west and east pins cover both slice rows and keep
 off the row channel and the M8 straps. The north and south pins lie over the
 spine, between the inner slice columns, and keep off its M5 straps. The port
 widths are given in the interface specification, section 1.

@@ -333,6 +333,12 @@ bits (run R17), the gate sat at the root of a subtree that spanned the spine,
 was clocked 375 ps ahead of the registers at SS, and the enable from
 ``mc_in_valid`` missed the gate's setup by 82 ps.
 
+The valid pins stand in the middle of the west and east edges, so that each
+stage's enable reaches the gates at both ends of its channel over at most
+half the die height. With ``mc_in_valid`` at the north end of the west edge,
+the enable ran 307 um to the farthest gate and missed its setup by 77.9 ps on
+routed estimates (run R49).
+
 5.2 Hash table
 --------------
 
