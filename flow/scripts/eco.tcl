@@ -88,6 +88,22 @@ set repaired 0
 if {$setup_before < 0 || $hold_before < 0 || [llength $drc_nets] > 0} {
   set repaired 1
 
+  # Clock gates and their enable nets are kept, for the router fault named
+  # in the global-route stage (GRT-0229).
+  set kept {}
+  foreach inst [$block getInsts] {
+    if {![string match ICG* [[$inst getMaster] getName]]} {
+      continue
+    }
+    set net [[$inst findITerm ENA] getNet]
+    foreach object [list $inst $net] {
+      if {![$object isDoNotTouch] && $object ni $kept} {
+        $object setDoNotTouch 1
+        lappend kept $object
+      }
+    }
+  }
+
   global_route -start_incremental -allow_congestion
   remove_fillers
 
@@ -99,7 +115,9 @@ if {$setup_before < 0 || $hold_before < 0 || [llength $drc_nets] > 0} {
   }
   set guides_before [net_guides $block]
 
-  repair_design
+  # Sign-off read six data pins of R43 up to 10% over the slew limit after
+  # a repair without margin, so the repair keeps that margin.
+  repair_design -slew_margin 10 -cap_margin 10
   repair_timing -setup -setup_margin 0 -repair_tns 100
   unset_dont_use $cells(hold_cells)
   repair_timing -hold -hold_margin $hold_margin -setup_margin 0
@@ -154,6 +172,9 @@ if {$setup_before < 0 || $hold_before < 0 || [llength $drc_nets] > 0} {
   # that pass through it. Their old wires would no longer lie inside their
   # guides, so they are routed again as well.
   global_route -end_incremental -allow_congestion
+  foreach object $kept {
+    $object setDoNotTouch 0
+  }
   set moved_guides 0
   dict for {name guides} [net_guides $block] {
     if {[dict exists $touched $name]} {
