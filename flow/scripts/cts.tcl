@@ -579,6 +579,53 @@ foreach tap $taps {
 puts $report [format "mean ungated register arrival %.1f ps" $mean_arrival]
 close $report
 
+# =============================================================================
+# Clock buffers off the row ends
+# =============================================================================
+# A row that ends at a macro halo has its rails fed from one side only, up to
+# a strap pitch away. Two BUFx16f of the register tree at the end of a lane
+# channel row drew 9.73 mV of VSS drop there (R43, 1.39%), so clock buffers
+# keep this far from the row ends.
+
+set row_end_space [ord::microns_to_dbu 2.0]
+set segments      [dict create]
+foreach row [$block getRows] {
+  set box [$row getBBox]
+  dict lappend segments [$box yMin] [list [$box xMin] [$box xMax]]
+}
+set shifted 0
+foreach inst [$block getInsts] {
+  if {![is_clock_buffer $inst] || [$inst getPlacementStatus] ne "PLACED"} {
+    continue
+  }
+  set output [$inst findITerm Y]
+  if {$output eq "NULL" || [$output getNet] eq "NULL" || [[$output getNet] getSigType] ne "CLOCK"} {
+    continue
+  }
+  set box [$inst getBBox]
+  if {![dict exists $segments [$box yMin]]} {
+    continue
+  }
+  foreach segment [dict get $segments [$box yMin]] {
+    lassign $segment x_lo x_hi
+    if {[$box xMin] < $x_lo || [$box xMax] > $x_hi
+        || $x_hi - $x_lo < 2 * $row_end_space + [$box getDX]} {
+      continue
+    }
+    set x [$box xMin]
+    if {$x - $x_lo < $row_end_space} {
+      set x [expr {$x_lo + $row_end_space}]
+    } elseif {$x_hi - [$box xMax] < $row_end_space} {
+      set x [expr {$x_hi - $row_end_space - [$box getDX]}]
+    }
+    if {$x != [$box xMin]} {
+      $inst setLocation $x [$box yMin]
+      incr shifted
+    }
+  }
+}
+puts "cts: $shifted clock buffers moved off the row ends"
+
 set displacement {80 80}
 legalize $displacement
 estimate_parasitics -placement

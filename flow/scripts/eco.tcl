@@ -88,11 +88,12 @@ set repaired 0
 if {$setup_before < 0 || $hold_before < 0 || [llength $drc_nets] > 0} {
   set repaired 1
 
-  # Clock gates and their enable nets are kept, for the router fault named
-  # in the global-route stage (GRT-0229).
+  # Clock gates and their enable nets are kept where the level says so, for
+  # the router fault named in the global-route stage (GRT-0229).
   set kept {}
   foreach inst [$block getInsts] {
-    if {![string match ICG* [[$inst getMaster] getName]]} {
+    if {![info exists keep_clock_gates] || !$keep_clock_gates
+        || ![string match ICG* [[$inst getMaster] getName]]} {
       continue
     }
     set net [[$inst findITerm ENA] getNet]

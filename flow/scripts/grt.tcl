@@ -95,17 +95,19 @@ puts [format "grt: setup WNS %.1f ps before repair" $routed_wns]
 # followed by a new global route was worse at both levels (R29, R30), so a
 # trial can still skip the repair (GRT_REPAIR=0) and go to the detailed router.
 #
-# Clock gates and the nets on their enables are kept from this repair. On the
-# top, repair_timing stopped in the incremental router with an edge usage of
-# 65,535 (GRT-0229) at the first multicast gate, on 9, 6 and 3 threads (R45,
-# R49). With the gates alone kept, repair_design could not buffer their
-# enable net (RSZ-3006). What the repair leaves on these nets is taken up by
-# the ECO on the routed database.
+# A level with keep_clock_gates keeps its clock gates and the nets on their
+# enables from this repair. On the top, repair_timing stopped in the
+# incremental router with an edge usage of 65,535 (GRT-0229) at the first
+# multicast gate, on 9, 6 and 3 threads (R45, R49). With the gates alone
+# kept, repair_design could not buffer their enable net (RSZ-3006). The
+# slice does not keep them, because its gates share the scan enable with
+# every flop, and a kept gate stopped the buffering of that net (R47).
 if {![info exists env(GRT_REPAIR)] || $env(GRT_REPAIR) ne "0"} {
   set displacement {80 80}
   set kept {}
   foreach inst [[ord::get_db_block] getInsts] {
-    if {![string match ICG* [[$inst getMaster] getName]]} {
+    if {![info exists keep_clock_gates] || !$keep_clock_gates
+        || ![string match ICG* [[$inst getMaster] getName]]} {
       continue
     }
     set net [[$inst findITerm ENA] getNet]

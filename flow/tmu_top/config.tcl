@@ -85,6 +85,10 @@ set m8_m9_cut_pitch    0.114
 # supply pin and strap.
 set grt_adjustments   {M2 0.3 M3 0.3 M4 0.3 M5 0.3 M6 0.0 M7 0.1}
 
+# The multicast gates and their enables are kept from the repairs on the
+# incremental global route, where OpenROAD stops on them (GRT-0229, R45).
+set keep_clock_gates  1
+
 # =============================================================================
 # Clock tree and repair
 # =============================================================================
