@@ -66,6 +66,10 @@ R43  slice  77cccbc  sign-off      r42     -83.9   -9,231    +3.9    -         0
 R44  top    e1fb713  global route  r42     -245.6  -         -       0         -        -
 R45  top    f77e7d6  global route  r42     -235.7  -         -       0         -        -
 R46  slice  db02cfe  clock tree    r42     +1.7    0.0       -12.9   -         -        -
+R47  slice  f7def14  global route  r47     -338.1  -50,112   -32.0   0         -        4,418
+R47  slice  f7def14  detail route  r47     -254.3  -21,396   -18.6   0         6        -
+R48  slice  f7def14  clock tree    r47     -       -         -       -         -        -
+R49  top    f7def14  global route  r47     -70.1   -412      -31.3   0         -        4,375
 ===  =====  =======  ============  ======  ======  ========  ======  ========  =======  ==========
 
 The notes on single runs are listed below.
@@ -125,6 +129,14 @@ The notes on single runs are listed below.
   is before the repair.
 - R46 is the rebuilt slice's placement taken through the tree stage of commit
   db02cfe in a build folder of its own, with two threads.
+- R47 is the slice built from synthesis at commit f7def14 on 8 threads. Its
+  detail-route row gives OpenRCX slack read by its ECO stage, which then
+  stopped (RSZ-3006).
+- R48 stands for the tree-stage trials on R47's placement with the clock
+  gates held off the tree, none of which was committed.
+- R49 is R45's tree database taken through trial global-route stages in build
+  folders of their own, with three threads. Its row is the trial that ran
+  through (R49c), whose changes commit 9c15225 makes the setting.
 
 2 Sign-off runs
 ===============

@@ -72,12 +72,17 @@ proc check_overflow {grt_log limit} {
 # The worst tenth of the nets by slack is routed first and given the layers
 # of least resistance. On R45's top tree this took the setup before repair
 # from -235.7 to -200.6 ps (R49).
-utl::teeStringBegin
-global_route -verbose -congestion_iterations 30 -allow_congestion \
-  -critical_nets_percentage 10 -resistance_aware \
-  -congestion_report_file $report_dir/grt_congestion.rpt
-set grt_log [utl::teeStringEnd]
-lassign [check_overflow $grt_log $overflow_limit] congestion overflow
+proc route_level {report} {
+  global overflow_limit
+  utl::teeStringBegin
+  global_route -verbose -congestion_iterations 30 -allow_congestion \
+    -critical_nets_percentage 10 -resistance_aware \
+    -congestion_report_file $report
+  set grt_log [utl::teeStringEnd]
+  return [check_overflow $grt_log $overflow_limit]
+}
+
+lassign [route_level $report_dir/grt_congestion.rpt] congestion overflow
 puts "grt: overflow $overflow"
 
 estimate_parasitics -global_routing
@@ -130,6 +135,18 @@ if {![info exists env(GRT_REPAIR)] || $env(GRT_REPAIR) ne "0"} {
   foreach object $kept {
     $object setDoNotTouch 0
   }
+
+  # The end of the incremental route put the repaired nets back on M2 and
+  # M3, and left R53's slice at -272.6 ps after a repair that had reached
+  # +0.1 ps. The level is therefore routed again from scratch, with its
+  # critical nets chosen on placement estimates, which gave -15.0 ps on the
+  # same netlist.
+  estimate_parasitics -global_routing
+  lassign [slack_ps $setup_corner max] incremental_wns
+  puts [format "grt: setup WNS %.1f ps on the incremental route" $incremental_wns]
+  estimate_parasitics -placement
+  lassign [route_level $report_dir/grt_congestion_final.rpt] congestion overflow
+  puts "grt: overflow $overflow after the repair"
 }
 global_connect
 
