@@ -70,6 +70,10 @@ R47  slice  f7def14  global route  r47     -338.1  -50,112   -32.0   0         -
 R47  slice  f7def14  detail route  r47     -254.3  -21,396   -18.6   0         6        -
 R48  slice  f7def14  clock tree    r47     -       -         -       -         -        -
 R49  top    f7def14  global route  r47     -70.1   -412      -31.3   0         -        4,375
+R50  top    f7def14  global route  r47     -17.6   -142      -30.5   0         -        4,352
+R51  top    9c15225  global route  r47     -69.4   -12,122   -61.3   0         -        4,332
+R52  slice  6cba737  clock tree    r47     +1.7    0.0       -12.9   -         -        -
+R53  slice  6cba737  global route  r47     -272.6  -38,747   -14.8   0         -        -
 ===  =====  =======  ============  ======  ======  ========  ======  ========  =======  ==========
 
 The notes on single runs are listed below.
@@ -137,6 +141,14 @@ The notes on single runs are listed below.
 - R49 is R45's tree database taken through trial global-route stages in build
   folders of their own, with three threads. Its row is the trial that ran
   through (R49c), whose changes commit 9c15225 makes the setting.
+- R50 and R51 are the top on the slice views of R43, each in a build folder of
+  its own. R50 ran the flow of commit f7def14 with R49c's global route as a
+  trial edit, and R51 the flow of commit 9c15225, which also moves the
+  multicast valid pins.
+- R52 is R47's placement taken through the tree stage of commit 6cba737 in a
+  build folder of its own, with two threads. R53 is R47's placement taken on
+  through the stages of that commit in the slice's own build folder, and its
+  detailed route was stopped.
 
 2 Sign-off runs
 ===============
