@@ -133,7 +133,7 @@ Figure                                 R50          R51
 multicast valid pins                   north end    middle
 tree stage setup, hold at FF           +0.3, +5.2   +2.9, +9.3
 global route, before repair            -208.5       -219.6
-repair's last setup slack              +0.0         -0.0
+repair's last setup slack              +0.05        -0.05
 global route stage, setup              -17.6        -69.4
 global route stage, hold at FF         -30.5        -61.3
 =====================================  ===========  ===========
