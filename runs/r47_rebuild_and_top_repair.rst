@@ -177,3 +177,13 @@ The global-route stage now routes the level again from scratch after its
 repair, with the critical nets chosen on placement estimates (commit
 2479c3e). R53's detailed route was stopped, and R54 takes its tree database
 through that stage.
+
+R54 took R53's tree database through the global-route stage of commit
+2479c3e. Its repair again reached +0.1 ps, the incremental route read -272.6
+ps, and the fresh route -118.0 ps with hold +1.8 ps. That is the trial's
+figure for critical nets chosen on routed estimates, not on placement
+estimates, although the stage estimates placement parasitics before the
+route. In the trial the router held no route when it started, so it must
+take the criticality from the wires that it holds, whatever the parasitics
+are. A route in a session of its own, from the repaired database, is the
+next step.
