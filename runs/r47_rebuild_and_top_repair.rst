@@ -183,7 +183,6 @@ R54 took R53's tree database through the global-route stage of commit
 ps, and the fresh route -118.0 ps with hold +1.8 ps. That is the trial's
 figure for critical nets chosen on routed estimates, not on placement
 estimates, although the stage estimates placement parasitics before the
-route. In the trial the router held no route when it started, so it must
-take the criticality from the wires that it holds, whatever the parasitics
-are. A route in a session of its own, from the repaired database, is the
-next step.
+route. In the trial the router held no route when it started, which is the likely
+difference and has not been tested. A route in a session of its own, from
+the repaired database, is the next step.
