@@ -126,12 +126,20 @@ $(FLOW)/$(1)/4_cts.stamp: flow/scripts/cts.tcl flow/scripts/open.tcl $$(CONFIG_$
 $(FLOW)/$(1)/4_cts.odb: $(FLOW)/$(1)/4_cts.stamp
 	LEVEL=$(1) $$(OPENROAD) -log $(FLOW)/$(1)/logs/4_cts.log flow/scripts/cts.tcl
 
-$(FLOW)/$(1)/5_grt.stamp: flow/scripts/grt.tcl flow/scripts/open.tcl $$(CONFIG_$(1)) $$(SDC_$(1)) \
-    flow/tech/rc_$(1).tcl $$(VIEWS_$(1)) $(FLOW)/$(1)/4_cts.odb FORCE
+# The repaired level is routed again in a session of its own (grt_route.tcl).
+$(FLOW)/$(1)/5_grt_repair.stamp: flow/scripts/grt.tcl flow/scripts/grt_common.tcl flow/scripts/open.tcl \
+    $$(CONFIG_$(1)) $$(SDC_$(1)) flow/tech/rc_$(1).tcl $$(VIEWS_$(1)) $(FLOW)/$(1)/4_cts.odb FORCE
+	@$$(STAMP) $$@ $$(filter-out FORCE,$$^)
+
+$(FLOW)/$(1)/5_grt_repair.odb: $(FLOW)/$(1)/5_grt_repair.stamp
+	LEVEL=$(1) $$(OPENROAD) -log $(FLOW)/$(1)/logs/5_grt.log flow/scripts/grt.tcl
+
+$(FLOW)/$(1)/5_grt.stamp: flow/scripts/grt_route.tcl flow/scripts/grt_common.tcl flow/scripts/open.tcl \
+    $$(CONFIG_$(1)) $$(SDC_$(1)) flow/tech/rc_$(1).tcl $$(VIEWS_$(1)) $(FLOW)/$(1)/5_grt_repair.odb FORCE
 	@$$(STAMP) $$@ $$(filter-out FORCE,$$^)
 
 $(FLOW)/$(1)/5_grt.odb: $(FLOW)/$(1)/5_grt.stamp
-	LEVEL=$(1) $$(OPENROAD) -log $(FLOW)/$(1)/logs/5_grt.log flow/scripts/grt.tcl
+	LEVEL=$(1) $$(OPENROAD) -log $(FLOW)/$(1)/logs/5_grt_route.log flow/scripts/grt_route.tcl
 
 $(FLOW)/$(1)/5_route.stamp: flow/scripts/route.tcl flow/scripts/open.tcl $$(CONFIG_$(1)) $$(SDC_$(1)) \
     $$(VIEWS_$(1)) $(FLOW)/$(1)/5_grt.odb FORCE

@@ -44,7 +44,8 @@ global placement  ``gpl-LEVEL``        ``gpl.tcl``, ``scan_swap.tcl``,   ``4_gpl
                                        ``LEVEL/fixed_cells.tcl``
 placement         ``place-LEVEL``      ``place.tcl``, ``picture.tcl``    ``4_place.odb``, ``4_place.v``
 clock tree        ``cts-LEVEL``        ``cts.tcl``                       ``4_cts.odb``
-global route      ``grt-LEVEL``        ``grt.tcl``                       ``5_grt.odb``, ``5_grt.guide``
+global route      ``grt-LEVEL``        ``grt.tcl``, ``grt_route.tcl``,   ``5_grt_repair.odb``, ``5_grt.odb``,
+                                       ``grt_common.tcl``                ``5_grt.guide``
 detailed route    ``route-LEVEL``      ``route.tcl``                     ``5_route.odb``
 extraction        ``eco-LEVEL``        ``extract.tcl``                   ``5_route.spef``
 ECO               ``eco-LEVEL``        ``eco.tcl``                       ``5_eco.odb``
@@ -97,10 +98,14 @@ Global routing drops the non-default rules of the clock root nets, because
 FastRoute otherwise restarts all its iterations net by net where overflow is
 left. The worst tenth of the nets by slack is routed first, on the layers of
 least resistance. The stage then repairs design rules, setup and hold on
-routed estimates within an incremental global route. Clock gates and the nets
-on their enables are kept from that repair, because OpenROAD's incremental
-router stopped on them with an edge usage of 65,535 (GRT-0229, runs R45 and
-R49). The ECO repairs what is left on those nets. Antennas are checked
+routed estimates within an incremental global route and writes
+``5_grt_repair.odb``. At the top, clock gates and the nets on their enables
+are kept from that repair, because OpenROAD's incremental router stopped on
+them with an edge usage of 65,535 (GRT-0229, runs R45 and R49), and the ECO
+repairs what is left on those nets. The end of the incremental route puts
+repaired nets back on M2 and M3 (run R53), so a second session routes the
+repaired level again from scratch, with the critical nets chosen on placement
+estimates, and writes ``5_grt.odb`` and its guides. Antennas are checked
 although the kit's technology LEF holds no antenna rules, so that a change of
 the rules is seen.
 
@@ -160,7 +165,10 @@ global placement  ``gpl.tcl``, ``open.tcl``, ``scan_swap.tcl``, ``scan_stitch.tc
 placement         ``place.tcl``, ``open.tcl``, ``picture.tcl``, level settings, SDC, RC table, views,
                   ``4_gpl.odb``
 clock tree        ``cts.tcl``, ``open.tcl``, level settings, SDC, RC table, views, ``4_place.odb``
-global route      ``grt.tcl``, ``open.tcl``, level settings, SDC, RC table, views, ``4_cts.odb``
+global route      ``grt.tcl``, ``grt_common.tcl``, ``open.tcl``, level settings, SDC, RC table, views,
+                  ``4_cts.odb``
+route again       ``grt_route.tcl``, ``grt_common.tcl``, ``open.tcl``, level settings, SDC, RC table,
+                  views, ``5_grt_repair.odb``
 detailed route    ``route.tcl``, ``open.tcl``, level settings, SDC, views, ``5_grt.odb``
 extraction        ``extract.tcl``, ``open.tcl``, level settings, ``5_route.odb``
 ECO               ``eco.tcl``, ``open.tcl``, level settings, SDC, RC table, views, ``5_route.odb``,

@@ -1,5 +1,5 @@
 # -----------------------------------------------------------------------------
-# grt.tcl : global route, repair on routed estimates and antennas
+# grt.tcl : global route and repair on routed estimates
 # -----------------------------------------------------------------------------
 
 source [file join [file dirname [info script]] open.tcl]
@@ -14,75 +14,9 @@ set_wire_rc -clock -layer $clock_wire_layer
 set ::clock_tree_built 1
 read_sdc_strict $sdc_file
 
-# =============================================================================
-# Layers and adjustments
-# =============================================================================
-# FastRoute closes the top routing layer over every macro that obstructs the
-# layer below it. A level with a guard layer gives the router that layer as
-# its top, with no capacity, so that the real top layer keeps its tracks over
-# the macros.
+source [file join [file dirname [info script]] grt_common.tcl]
 
-set grt_top_layer $max_routing_layer
-if {[info exists grt_guard_layer]} {
-  set grt_top_layer $grt_guard_layer
-}
-set_routing_layers -signal $min_routing_layer-$grt_top_layer -clock M4-$grt_top_layer
-
-foreach {layer adjustment} $grt_adjustments {
-  set_global_routing_layer_adjustment $layer $adjustment
-}
-if {$grt_top_layer ne $max_routing_layer} {
-  set_global_routing_layer_adjustment $grt_top_layer 1.0
-}
-
-# =============================================================================
-# Global route
-# =============================================================================
-
-# The tree's root nets carry a double-spacing rule. Where overflow is left,
-# FastRoute drops such rules net by net and starts all its iterations again,
-# which took several hours on the slice, so the rules are dropped here.
-foreach net [[ord::get_db_block] getNets] {
-  if {[$net getNonDefaultRule] ne "NULL"} {
-    $net setNonDefaultRule NULL
-  }
-}
-
-# A few overflowed gcells are left to the detailed router, which sees the
-# real tracks. More fail the stage, unless a trial allows any overflow
-# (GRT_ALLOW_CONGESTION=1) to see the detailed router's result.
-set overflow_limit 50
-if {[info exists env(GRT_ALLOW_CONGESTION)] && $env(GRT_ALLOW_CONGESTION) eq "1"} {
-  set overflow_limit inf
-}
-
-proc check_overflow {grt_log limit} {
-  if {![regexp {Final congestion report:\n.*?\n(Total[^\n]*)\n} $grt_log congestion total_line]} {
-    fail "no congestion report from the global router"
-  }
-  if {![regexp {/\s*(\d+)\s*$} $total_line -> overflow]} {
-    fail "unparsed congestion total: $total_line"
-  }
-  if {$overflow > $limit} {
-    fail "global route overflow $overflow is over $limit"
-  }
-  return [list $congestion $overflow]
-}
-
-# The worst tenth of the nets by slack is routed first and given the layers
-# of least resistance. On R45's top tree this took the setup before repair
-# from -235.7 to -200.6 ps (R49).
-proc route_level {report} {
-  global overflow_limit
-  utl::teeStringBegin
-  global_route -verbose -congestion_iterations 30 -allow_congestion \
-    -critical_nets_percentage 10 -resistance_aware \
-    -congestion_report_file $report
-  set grt_log [utl::teeStringEnd]
-  return [check_overflow $grt_log $overflow_limit]
-}
-
-lassign [route_level $report_dir/grt_congestion.rpt] congestion overflow
+lassign [route_level $report_dir/grt_congestion_first.rpt] congestion overflow
 puts "grt: overflow $overflow"
 
 estimate_parasitics -global_routing
@@ -136,27 +70,21 @@ if {![info exists env(GRT_REPAIR)] || $env(GRT_REPAIR) ne "0"} {
     $object setDoNotTouch 0
   }
 
-  # The end of the incremental route put the repaired nets back on M2 and
-  # M3, and left R53's slice at -272.6 ps after a repair that had reached
-  # +0.1 ps. The level is therefore routed again from scratch, with its
-  # critical nets chosen on placement estimates, which gave -15.0 ps on the
-  # same netlist.
   estimate_parasitics -global_routing
   lassign [slack_ps $setup_corner max] incremental_wns
   puts [format "grt: setup WNS %.1f ps on the incremental route" $incremental_wns]
-  estimate_parasitics -placement
-  lassign [route_level $report_dir/grt_congestion_final.rpt] congestion overflow
-  puts "grt: overflow $overflow after the repair"
 }
 global_connect
 
-# The kit's technology LEF has no antenna rules, so this finds nothing
-# unless the rules change. It is run so that a change is seen.
-check_antennas -report_file $report_dir/grt_antenna.txt
-
 # =============================================================================
-# Checks, database and reports
+# Checks and database
 # =============================================================================
+# The end of the incremental route put the repaired nets back on M2 and M3,
+# and left R53's slice at -272.6 ps after a repair that had reached +0.1 ps.
+# The same route in this session, with the critical nets chosen again, gave
+# -118.0 ps (R54), and a route in a session of its own -15.0 ps. The repaired
+# level is therefore routed again from scratch in a session of its own
+# (grt_route.tcl).
 
 check_placement -verbose
 if {[check_scan_chains $scan_chains] > 0} {
@@ -164,17 +92,12 @@ if {[check_scan_chains $scan_chains] > 0} {
 }
 check_macros_and_supply
 
-write_db $build_dir/5_grt.odb
-write_guides $build_dir/5_grt.guide
+write_db $build_dir/5_grt_repair.odb
 
-estimate_parasitics -global_routing
-write_stage_report $report_dir/grt.txt grt [expr {[clock seconds] - $stage_start}]
-set report [open $report_dir/grt.txt a]
-puts $report ""
-puts $report [string trimright $congestion]
-puts $report [format "%-22s %8.1f ps" setup_wns_before_repair $routed_wns]
+set report [open $report_dir/grt_repair.txt w]
+puts $report [format "%-30s %8.1f ps" setup_wns_before_repair $routed_wns]
+if {[info exists incremental_wns]} {
+  puts $report [format "%-30s %8.1f ps" setup_wns_incremental_route $incremental_wns]
+}
+puts $report [format "%-30s %8d s" repair_run_time [expr {[clock seconds] - $stage_start}]]
 close $report
-report_checks -path_delay max -format full_clock_expanded -fields {slew cap fanout} \
-  -scenes $setup_corner -group_path_count 5 > $report_dir/grt_setup.txt
-report_checks -path_delay min -format full_clock_expanded -fields {slew cap fanout} \
-  -scenes $hold_corner -group_path_count 5 > $report_dir/grt_hold.txt
