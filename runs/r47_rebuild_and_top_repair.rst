@@ -1,5 +1,5 @@
 ==================================================================
-R47 to R53: clean slice rebuild and the top's repair past GRT-0229
+R47 to R55: clean slice rebuild and the top's repair past GRT-0229
 ==================================================================
 
 1 Clean slice rebuild
@@ -184,5 +184,26 @@ ps, and the fresh route -118.0 ps with hold +1.8 ps. That is the trial's
 figure for critical nets chosen on routed estimates, not on placement
 estimates, although the stage estimates placement parasitics before the
 route. In the trial the router held no route when it started, which is the likely
-difference and has not been tested. A route in a session of its own, from
-the repaired database, is the next step.
+difference.
+
+R54's detailed route ended with no violation after 2,663 s on 8 threads. On
+OpenRCX its slack was -83.6 ps and hold -7.0 ps, far better than its
+global-route stage had read, and about R43's figure before its ECO (-86.7
+ps). The ECO's repair reached +0.7 ps and hold +10.0 ps before its route.
+
+R55 took R53's tree database through the global route of commit 0ed8839, which
+splits the stage in two sessions: the first routes and repairs as before and
+writes ``5_grt_repair.odb``, the second routes that database again from
+scratch. It ran in a build folder of its own with two threads. The following
+table gives the global-route figures of the three variants on the same tree
+database.
+
+=====  ==============================  ========  ========
+Run    Route after the repair          Setup     Hold
+=====  ==============================  ========  ========
+R53    end of the incremental route    -272.6    -14.8
+R54    again, in the same session      -118.0    +1.8
+R55    again, in a session of its own  -15.0     +6.4
+=====  ==============================  ========  ========
+
+R55 has not been routed.

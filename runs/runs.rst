@@ -74,6 +74,9 @@ R50  top    f7def14  global route  r47     -17.6   -142      -30.5   0         -
 R51  top    9c15225  global route  r47     -69.4   -12,122   -61.3   0         -        4,332
 R52  slice  6cba737  clock tree    r47     +1.7    0.0       -12.9   -         -        -
 R53  slice  6cba737  global route  r47     -272.6  -38,747   -14.8   0         -        -
+R54  slice  2479c3e  global route  r47     -118.0  -20,240   +1.8    0         -        -
+R54  slice  2479c3e  detail route  r47     -83.6   -         -7.0    0         0        -
+R55  slice  0ed8839  global route  r47     -15.0   -689      +6.4    0         -        -
 ===  =====  =======  ============  ======  ======  ========  ======  ========  =======  ==========
 
 The notes on single runs are listed below.
@@ -149,6 +152,11 @@ The notes on single runs are listed below.
   build folder of its own, with two threads. R53 is R47's placement taken on
   through the stages of that commit in the slice's own build folder, and its
   detailed route was stopped.
+- R54 is R53's tree database taken on through the stages of commit 2479c3e
+  in the slice's own build folder. Its detail-route row gives OpenRCX slack
+  read by its ECO stage before repair.
+- R55 is R53's tree database taken through the global route of commit
+  0ed8839 in a build folder of its own, with two threads.
 
 2 Sign-off runs
 ===============
