@@ -33,10 +33,12 @@ flat figures still rest on R22's slice.
 |---|---|---|---|
 | Core clock at SS, placed slice | 909 ps, WNS at most 45 ps short | WNS +4.0 ps | R16 |
 | Core clock at SS, slice on routed estimates | 909 ps | WNS -135.4 ps, hold at FF -6.1 ps | R20 |
-| Core clock, routed slice on OpenRCX before its ECO | 909 ps, hold at FF | WNS -86.7 ps, hold at FF -5.2 ps | R43 |
+| Core clock, routed slice on OpenRCX before its ECO | 909 ps, hold at FF | WNS -83.6 ps, hold at FF -7.0 ps | R54 |
+| Core clock at SS, slice global route after repair, route in a session of its own | 909 ps | WNS -15.0 ps, hold at FF +6.4 ps | R55 |
 | Core clock, routed slice at sign-off | 909 ps, hold at FF | WNS -83.9 ps, hold +3.9 ps | R43 |
 | Core clock at SS, placed top | 909 ps, WNS at most 45 ps short | WNS +4.0 ps | R25 |
-| Core clock at SS, top after the clock tree | 909 ps | WNS +0.1 ps, hold at FF +1.4 ps | R25 |
+| Core clock at SS, top after the clock tree | 909 ps | WNS +0.3 ps, hold at FF +5.2 ps | R50 |
+| Core clock at SS, top on routed estimates after repair | 909 ps, hold at FF | WNS -17.6 ps, hold at FF -30.5 ps | R50 |
 | Core clock, routed top at sign-off | 909 ps, hold at FF | WNS -442.2 ps, hold at FF -123.5 ps, without repair after global route | R25 |
 | Core clock, flat across both levels | 909 ps, hold at FF | WNS -495.2 ps, hold at FF -178.5 ps, skew between levels 306.8 ps | R22, R25 |
 | Migration of 6,144 terms | at most 1,000 cycles | 911 cycles | bench, 4d31686 |
@@ -46,8 +48,8 @@ flat figures still rest on R22's slice.
 | SLVT share per level | at most 35% | slice 1.9%, top 0.7% | R43, R25 |
 | Slice starting utilization | 52% | 51.3% of the row area | R16 |
 | Slice global route | no overflow | none, with M5 closed over 8 um of each SRAM's pin side | R43 |
-| Slice detailed route | no violation | 1 after the route stage, none after the ECO; sign-off's routing and LVS checks pass | R43 |
-| Top global route | no overflow | none, before and after repair | R38, R39 |
+| Slice detailed route | no violation | none after the route stage (R54); sign-off's routing and LVS checks pass | R54, R43 |
+| Top global route | no overflow | none, before and after repair | R50 |
 | Top detailed route | no violation | none, after 6 iterations (route stage 60 minutes on 10 threads) | R25 |
 | Channels between slices | at most 12 um | 11.95 um columns, 11.88 um rows | R25 |
 | Block aspect | 1.5:1 | 1.50:1 (497.34 x 331.56 um) | R25 |
@@ -86,13 +88,25 @@ shift, the four-state run, the cell count, the layout figures and flat timing
 did not run on R43, and their figures in the table are from the runs named
 there.
 
-The top has not been routed on the current flow. R44 and R45 ran on slice
-views written from the rebuilt slice's tree database. The tree stage now
-delays the top's register tree so that the slice pins can be reached early
-enough (commit f77e7d6), and R45's slice pins came within 5 to 15 ps of their
-targets against 90 to 134 ps late in R44. R45's global route has no overflow,
-but its repair stops in the router (GRT-0229, an edge usage of 65,535 at the
-first multicast gate), and `make gds-tmu_top` therefore stops there.
+The top's global-route repair now runs through. OpenROAD's incremental
+router had stopped it at the first multicast gate (GRT-0229, an edge usage of
+65,535) on 9, 6 and 3 threads (R45, R49). The top now keeps its clock gates
+and their enable nets from the repairs on the incremental route, and the
+worst tenth of the nets is routed first on the layers of least resistance
+(commit 9c15225). R50 took the top from its floorplan on R43's slice views
+with these changes and read setup -17.6 ps and hold -30.5 ps at its global
+route stage, against R25's -442.2 ps and -123.5 ps at sign-off. Its detailed
+route was still running at this landing. R51, which also moves the multicast
+valid pins to the middle of their edges, read -69.4 ps at the same stage.
+
+The slice's global route has been split into two sessions (commit 0ed8839).
+The end of the incremental route after the repair had put repaired nets back
+on M2 and M3, and R53's stage read -272.6 ps after a repair to +0.1 ps. Routed
+again in a session of its own, the same database reads -15.0 ps (R55), which
+has not yet been taken to detailed route. R54 is the slice on the flow before
+that split (commit 2479c3e). Its detailed route ended without violation, and
+OpenRCX read -83.6 ps before the ECO. The run record is
+`runs/r47_rebuild_and_top_repair.rst`.
 
 Closed: the specification, the RTL of every unit with all 65 SRAMs, the
 self-checking testbench and its reference model (all runs passing under
@@ -116,20 +130,26 @@ Open, each with its figure in `signoff/pending`:
 - Slice clocks. One register, `u_io.term_in_taken_reg`, was left by the tree
   builder on a level-2 tree net 27 um from its other loads, and gives both
   misses: 107.6 ps of clock slew at TT and 57.2 ps of port-register skew. The
-  tree stage now moves such registers to the nearest leaf (commit db02cfe,
-  tried at the tree stage only, R46).
-- Slice IR, VSS 1.39% against 1% at a level-2 clock buffer in the corridor
-  of lane channel B (R43), not yet traced.
-- Slice data slew, 6 pins over 0.32 ns at SS, worst 0.352 ns (R43).
-- The slice's insertion delay of about 400 ps against the plan's 250 ps. The
-  tree builder puts seven delay buffers (about 250 ps) at the root of the
-  ungated register tree to match the subtrees behind the clock gates.
+  tree stage now moves such registers to the nearest leaf (commit db02cfe),
+  which R54's tree did for this register. R54 has not been signed off.
+- Slice IR, VSS 1.39% against 1% (R43), at two level-2 clock buffers at the
+  west end of a lane channel B row, whose VSS rail is fed from its east side
+  only, 3.9 um away. The tree stage now keeps clock buffers 2 um from row
+  ends (commit 6cba737, R54), not yet signed off.
+- Slice data slew, 6 pins over 0.32 ns at SS, worst 0.352 ns (R43). The
+  ECO's design repair now keeps a 10% slew margin (commit 323de39, R54).
+- The slice's insertion delay of about 420 ps against the plan's 250 ps. The
+  tree builder puts seven delay buffers (about 170 ps) at the root of the
+  ungated register tree to match the subtrees behind the clock gates. Held
+  off the tree, the gates leave a register tree of 223 ps, but no tap reached
+  them in time, and a tree of their own needs a second tree run that stopped
+  in OpenROAD (CTS-0065, R48).
 - About 3,200 slice hold cells on scan inputs. Chains stitched by clock gate
   removed 2,700 buffers but overflowed the global route (R35) and were
   withdrawn.
-- Top timing and skew (R25: setup -442.2 ps, hold -123.5 ps, port-register
-  skew 117.5 ps at SS), and the top's global-route repair on the current
-  tree (R45).
+- Top timing and skew at sign-off (R25: setup -442.2 ps, hold -123.5 ps,
+  port-register skew 117.5 ps at SS). R50 reads -17.6 ps and -30.5 ps on
+  routed estimates and has not been signed off.
 - The top's power grid (R25: VSS 58.3% at the row channel's outer rows, VDD
   2.42% against 2%). The row-channel straps and centred bumps of commit
   cfec905 have not had an IR run.
