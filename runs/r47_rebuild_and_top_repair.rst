@@ -34,9 +34,9 @@ nets carry 257 and 194 ps of wire delay at SS::
      14   46.59   15.60   24.71 1038.78 v place4586/Y (BUFx12f_ASAP7_75t_SL)
       1    1.56   36.98  257.28 1296.06 v _32310_/Y (OR3x1_ASAP7_75t_SL)
 
-The global route now routes the worst tenth of the nets first and on the layers of least
-resistance (commit 9c15225, section 3), and R53 takes the slice from the tree
-stage with it.
+The global route now routes the worst tenth of the nets first and on the
+layers of least resistance (commit 9c15225, section 3), and R53 takes the
+slice from the tree stage with it.
 
 R47's ECO stopped at once. It kept every clock gate and enable net from the
 repair, as the top now does (section 3), and the slice's gates share the
@@ -51,12 +51,12 @@ top sets it (commit 6cba737).
 2 Tree stage with the clock gates held off
 ==========================================
 
-The slice's insertion delay is about 430 ps, of which 170 ps are seven delay
-buffers that the tree builder puts ahead of the register tree to match the
-subtrees behind the 44 clock gates. The taps then move the gates anyway. R48
-tried the tree stage on R47's placement with the gates held off the tree and
-each gated net given its own tree (``-clk_nets``), in a build folder of its
-own with two threads. The following table gives the mean arrival of the
+The slice's insertion delay is about 420 ps, of which about 200 ps are seven
+delay buffers that the tree builder puts ahead of the register tree to match
+the subtrees behind the 44 clock gates. The taps then move the gates anyway.
+R48 tried the tree stage on R47's placement with the gates held off the tree
+and each gated net given its own tree (``-clk_nets``), in a build folder of
+its own with two threads. The following table gives the mean arrival of the
 ungated registers and what the taps reached.
 
 ==============================  ============  =================================
@@ -106,12 +106,12 @@ the repair's worst endpoint had become that gate's enable::
 
     [ERROR GRT-0229] Vertical edge usage exceeds the maximum allowed. (190, 38) usage=65535 limit=3400
 
-The thread count only moves the point of failure. A usage of 65,535 is an
-edge usage taken below zero. OpenROAD's issue tracker holds the same
-underflow in repair_timing's incremental route ("grt: routing congestion
-with 3D edge usage underflow", issue 10254). In R49c the repair ran through. The
-two endpoints left are gate enables that it was kept from, and the hold miss
-is on ``u_mc_pipe.valid_1_reg/D``, which shares the kept enable net::
+The thread count only moves the point of failure. A usage of 65,535 is an edge
+usage taken below zero. OpenROAD's issue tracker holds the same underflow in
+repair_timing's incremental route ("grt: routing congestion with 3D edge usage
+underflow", issue 10254). In R49c the repair ran through. The two endpoints
+left are gate enables that it was kept from, and the hold miss is on
+``u_mc_pipe.valid_1_reg/D``, which shares the kept enable net::
 
     final |  3 |  561 |  22 |  13 |  38 | +0.0% | -77.873 | -72051.1 | -114.3 |  2 | u_mc_pipe.g_group\[0\].u_gate_1.u_cell/ENA
 
@@ -124,8 +124,8 @@ valid pins now stand in the middle of their edges (commit 9c15225).
 
 R50 and R51 took the top from its floorplan on the slice views written from
 R43's final database, each in a build folder of its own with three or four
-threads through the global route. Both repairs ran through. The following table gives
-the tree and global-route stages.
+threads through the global route. Both repairs ran through. The following
+table gives the tree and global-route stages.
 
 =====================================  ===========  ===========
 Figure                                 R50          R51
@@ -163,7 +163,8 @@ lane channel A, 40 um west across the inner macro columns. Its cell and place
 were those of the tree stage. After the repair its guides lay on M2 (196 um)
 and M3 (178 um), with 5 um on M4 and M5. The end of the incremental route had
 routed the net again without the preference for low resistance. Trials on
-R53's global-route database, with four threads, gave the following figures.
+R53's global-route database, with three or four threads, gave the following
+figures.
 
 ===============================================  ========  ========
 Route of the repaired netlist                    Setup     Hold
@@ -178,13 +179,12 @@ repair, with the critical nets chosen on placement estimates (commit
 2479c3e). R53's detailed route was stopped, and R54 takes its tree database
 through that stage.
 
-R54 took R53's tree database through the global-route stage of commit
-2479c3e. Its repair again reached +0.1 ps, the incremental route read -272.6
-ps, and the fresh route -118.0 ps with hold +1.8 ps. That is the trial's
-figure for critical nets chosen on routed estimates, not on placement
-estimates, although the stage estimates placement parasitics before the
-route. In the trial the router held no route when it started, which is the likely
-difference.
+R54 took R53's tree database through the global-route stage of commit 2479c3e.
+Its repair again reached +0.1 ps, the incremental route read -272.6 ps, and
+the fresh route -118.0 ps with hold +1.8 ps. That is the trial's figure for
+critical nets chosen on routed estimates, not on placement estimates, although
+the stage estimates placement parasitics before the route. In the trial the
+router held no route when it started, which is the likely difference.
 
 R54's detailed route ended with no violation after 2,663 s on 8 threads. On
 OpenRCX its slack was -83.6 ps and hold -7.0 ps, far better than its

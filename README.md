@@ -139,7 +139,7 @@ Open, each with its figure in `signoff/pending`:
 - Slice data slew, 6 pins over 0.32 ns at SS, worst 0.352 ns (R43). The
   ECO's design repair now keeps a 10% slew margin (commit 323de39, R54).
 - The slice's insertion delay of about 420 ps against the plan's 250 ps. The
-  tree builder puts seven delay buffers (about 170 ps) at the root of the
+  tree builder puts seven delay buffers (about 200 ps) at the root of the
   ungated register tree to match the subtrees behind the clock gates. Held
   off the tree, the gates leave a register tree of 223 ps, but no tap reached
   them in time, and a tree of their own needs a second tree run that stopped
