@@ -207,3 +207,35 @@ R55    again, in a session of its own  -15.0     +6.4
 =====  ==============================  ========  ========
 
 R55 has not been routed.
+
+6 Sign-off of R54 and the routed top R50
+========================================
+
+R54's ECO repaired to +0.7 ps and then routed every signal net again, and the
+final stage read -101.7 ps and hold +7.2 ps. ``signoff run`` on its final
+database, recorded at commit fd3a464, gave SIGNOFF FAIL with 24 checks
+passed. The following table compares it with R43.
+
+===========================  =====================  =====================
+Check                        R43                    R54
+===========================  =====================  =====================
+setup at SS                  -83.9 ps               -101.7 ps
+hold                         +3.9 ps                passes
+clocks                       fail (one register)    pass
+slew at SS                   6 pins, 0.352 ns       4 pins, 0.4095 ns
+VSS drop                     1.39%                  1.42%
+routing, LVS, DRC            pass                   pass
+===========================  =====================  =====================
+
+The register that the tree builder had left on a level-2 net is now on a
+leaf, and the clocks check passes. The VSS drop stands at the same clock
+buffer, 0.7 um from the row end, which the new row-end rule of the tree stage
+did not move. Why it was left is not yet traced. The ECO's full reroute again
+lost the repair's gain, as in R43.
+
+R50's detailed route ended with no violation. Its ECO read setup -115.4 ps
+and hold -26.1 ps on OpenRCX and was stopped for time, and its final database
+was made from the routed one. Its sign-off run had not ended at this landing.
+The checks that had reported gave setup -115.4 ps (R25: -442.2 ps), hold at
+FF -26.1 ps (R25: -123.5 ps), 1,381 pins over the slew limit at SS, and
+routing and LVS passing.

@@ -76,6 +76,8 @@ R52  slice  6cba737  clock tree    r47     +1.7    0.0       -12.9   -         -
 R53  slice  6cba737  global route  r47     -272.6  -38,747   -14.8   0         -        -
 R54  slice  2479c3e  global route  r47     -118.0  -20,240   +1.8    0         -        -
 R54  slice  2479c3e  detail route  r47     -83.6   -         -7.0    0         0        -
+R54  slice  fd3a464  sign-off      r47     -101.7  -7,744    +7.2    -         0        4,295
+R50  top    f7def14  detail route  r47     -115.4  -13,074   -26.1   0         0        -
 R55  slice  0ed8839  global route  r47     -15.0   -689      +6.4    0         -        -
 ===  =====  =======  ============  ======  ======  ========  ======  ========  =======  ==========
 
@@ -155,6 +157,11 @@ The notes on single runs are listed below.
 - R54 is R53's tree database taken on through the stages of commit 2479c3e
   in the slice's own build folder. Its detail-route row gives OpenRCX slack
   read by its ECO stage before repair.
+- R54's sign-off row is the whole run on its final database after the ECO,
+  recorded at commit fd3a464. R50's detail-route row is its final stage's
+  report on the routed database; its ECO was stopped after it had read the
+  same figures, and its final database was made from the routed one. R50's
+  sign-off run, not recorded, had not ended at this landing.
 - R55 is R53's tree database taken through the global route of commit
   0ed8839 in a build folder of its own, with two threads.
 

@@ -12,9 +12,9 @@ The unit is eight hardened slices (`tmu_slice`, three lanes each) and a top
 (`tmu_top`), in SystemVerilog, built with the project's own Yosys and OpenROAD
 flow on the ASAP7 kit at 1.1 GHz (909 ps) at SS.
 
-<img src="runs/images/tmu_slice_r43.png" alt="routed slice" width="200">
+<img src="runs/images/tmu_slice_r54.png" alt="routed slice" width="200">
 
-The routed slice (run R43): three term banks and the departing buffer above the
+The routed slice (run R54): three term banks and the departing buffer above the
 four position banks, with the corridor between them, the two lane channels,
 and the port strip along the pin edge. M5 is closed over the pin side of each
 SRAM. The routed top (run R25) is in `runs/images/tmu_top_final.png`.
@@ -35,7 +35,7 @@ flat figures still rest on R22's slice.
 | Core clock at SS, slice on routed estimates | 909 ps | WNS -135.4 ps, hold at FF -6.1 ps | R20 |
 | Core clock, routed slice on OpenRCX before its ECO | 909 ps, hold at FF | WNS -83.6 ps, hold at FF -7.0 ps | R54 |
 | Core clock at SS, slice global route after repair, route in a session of its own | 909 ps | WNS -15.0 ps, hold at FF +6.4 ps | R55 |
-| Core clock, routed slice at sign-off | 909 ps, hold at FF | WNS -83.9 ps, hold +3.9 ps | R43 |
+| Core clock, routed slice at sign-off | 909 ps, hold at FF | WNS -101.7 ps, hold passes (R43: -83.9 ps) | R54 |
 | Core clock at SS, placed top | 909 ps, WNS at most 45 ps short | WNS +4.0 ps | R25 |
 | Core clock at SS, top after the clock tree | 909 ps | WNS +0.3 ps, hold at FF +5.2 ps | R50 |
 | Core clock at SS, top on routed estimates after repair | 909 ps, hold at FF | WNS -17.6 ps, hold at FF -30.5 ps | R50 |
@@ -73,7 +73,13 @@ sign-off's SS parasitics that spread is 56.8 ps in the slice (350.5 to
 
 ## Status
 
-The recorded sign-off runs are R43 (slice) and R25 (top), and both fail.
+The recorded sign-off runs are R54 (slice, recorded at commit fd3a464 on the
+flow of commit 2479c3e) and R25 (top), and both fail. R54 passes 24 checks,
+clocks among them, and stays open on slack (-101.7 ps), electrical (4 pins,
+worst 0.41 ns) and IR (VSS 1.42% at the same row-end clock buffer as R43).
+R50, the top routed on R43's views without violation, read setup -115.4 ps
+and hold -26.1 ps; its sign-off run had not ended at this landing. The
+paragraph on R43 below is kept for its checks that R54 did not rerun.
 
 R43 is the slice rebuilt on the flow of commit 4e7c689, with its SRAM
 keep-out drawn on its tree database by a trial script (record r42), and
