@@ -28,6 +28,12 @@ proc net_guides {block} {
   return $guides
 }
 
+# A change of threshold voltage keeps the cell's outline and pins.
+proc same_layout {master_a master_b} {
+  set pattern {_ASAP7_75t_(R|L|SL)$}
+  return [expr {[regsub $pattern $master_a {}] eq [regsub $pattern $master_b {}]}]
+}
+
 proc destroy_wire {net} {
   set wire [$net getWire]
   if {$wire ne "NULL"} {
@@ -119,9 +125,21 @@ if {$setup_before < 0 || $hold_before < 0 || [llength $drc_nets] > 0} {
   # Sign-off read six data pins of R43 up to 10% over the slew limit after
   # a repair without margin, so the repair keeps that margin.
   repair_design -slew_margin 10 -cap_margin 10
-  repair_timing -setup -setup_margin 0 -repair_tns 100
+
+  # Setup is repaired by sizing and pin swaps only, which keep the extracted
+  # wires. A net that the resizer builds has no wire in this session
+  # (EST-0027), and placement estimates in its place read 98 ps more
+  # optimistic than OpenRCX on R54: a full repair then claimed +0.5 ps where
+  # the extracted wires gave -62.5 ps. Sizing alone claimed +0.1 ps for -4.1.
+  repair_timing -setup -setup_margin 0 -repair_tns 100 \
+    -skip_buffering -skip_gate_cloning -skip_buffer_removal
+
+  # Hold buffers keep 20 ps of setup slack, for the same missing wires and
+  # for the new global route of every net that they touch. On R54 a resized
+  # hold cell's input net went from 4.6 to 16.8 fF in that route, and a path
+  # through it from +18.2 to -101.7 ps.
   unset_dont_use $cells(hold_cells)
-  repair_timing -hold -hold_margin $hold_margin -setup_margin 0
+  repair_timing -hold -hold_margin $hold_margin -setup_margin 20
   set_dont_use $cells(hold_cells)
 
   # Unchanged cells are locked, so that only new and resized cells move and
@@ -134,7 +152,7 @@ if {$setup_before < 0 || $hold_before < 0 || [llength $drc_nets] > 0} {
   foreach inst [$block getInsts] {
     set name [$inst getName]
     set status [$inst getPlacementStatus]
-    if {[dict exists $masters $name] && [dict get $masters $name] eq [[$inst getMaster] getName]
+    if {[dict exists $masters $name] && [same_layout [dict get $masters $name] [[$inst getMaster] getName]]
         && $status in {PLACED FIRM}} {
       $inst setPlacementStatus LOCKED
       lappend locked [list $inst $status]
@@ -150,7 +168,7 @@ if {$setup_before < 0 || $hold_before < 0 || [llength $drc_nets] > 0} {
   set touched [dict create]
   foreach inst [$block getInsts] {
     set name [$inst getName]
-    if {[dict exists $masters $name] && [dict get $masters $name] eq [[$inst getMaster] getName]
+    if {[dict exists $masters $name] && [same_layout [dict get $masters $name] [[$inst getMaster] getName]]
         && [dict get $locations $name] eq [$inst getLocation]} {
       continue
     }
