@@ -63,16 +63,16 @@ switch $mode {
     set_case_analysis 1 [get_ports scan_en]
   }
   flow {
-    # scan_en stays free so that shift paths get hold repair. test_mode only
-    # selects the reset bypass, which is constant in capture and timed at
-    # 10 ns in shift, so holding it low keeps repair off the bypass paths to
-    # the handshake outputs.
-    set_case_analysis 0 [get_ports test_mode]
-    # No signed-off mode times scan_en at the functional clock: it is held
-    # by case analysis in func and capture and has a 10 ns cycle in shift.
-    # Its setup is left to shift mode, so that repair does not chase its
-    # fan-out to every clock gate against the gates' early clocks.
-    set_false_path -setup -from [get_ports scan_en]
+    # scan_en and test_mode stay free so that shift paths get hold repair.
+    # Held at 0, test_mode made the core reset's bypass net a constant, which
+    # no repair buffers, and sign-off read its 64 loads at 3.61 ns of slew in
+    # every mode (R50).
+    #
+    # No signed-off mode times either pin at the functional clock: each is
+    # held by case analysis in func and capture and has a 10 ns cycle in
+    # shift. Their setup is left to shift mode, so that repair does not chase
+    # scan_en's fan-out to every clock gate against the gates' early clocks.
+    set_false_path -setup -from [get_ports {scan_en test_mode}]
   }
 }
 
@@ -203,15 +203,19 @@ switch $mode {
   }
   flow {
     # As in func mode, but the test-mode bypass also reaches the logic and the
-    # handshake outputs. Only paths into registers are bounded, because an
-    # output delay would leave the bound nothing, and the outputs are timed
-    # from the clock edge instead.
+    # handshake outputs. Only paths into registers are bounded, and these
+    # bounds make repair buffer the bypass.
     set_input_delay -clock clk     0 [get_ports rst_n]
     set_input_delay -clock reg_clk 0 [get_ports reg_rst_n]
     set_max_delay 909 -ignore_clock_latency -from [get_ports rst_n]     -to [all_registers -data_pins]
     set_max_delay 909 -ignore_clock_latency -from [get_ports reg_rst_n] -to [all_registers -data_pins]
     set_false_path -hold -from [get_ports rst_n]
     set_false_path -hold -from [get_ports reg_rst_n]
+    # A reset path to an output is timed in shift mode only, at 10 ns,
+    # because the handshake outputs see rst_n at the functional clock only
+    # through the bypass. At placement the bypass read -896.6 ps to done
+    # against the output budget (R56 trial).
+    set_false_path -setup -from [get_ports rst_n] -to [all_outputs]
   }
 }
 

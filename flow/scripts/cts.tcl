@@ -585,15 +585,24 @@ close $report
 # A row that ends at a macro halo has its rails fed from one side only, up to
 # a strap pitch away. Two BUFx16f of the register tree at the end of a lane
 # channel row drew 9.73 mV of VSS drop there (R43, 1.39%), so clock buffers
-# keep this far from the row ends.
+# keep this far from the row ends. The tree builder leaves buffers off the
+# rows, over halos too, so the rule applies to legal positions, after a first
+# legalization. R53's worst buffer was not yet at a row end when the rule ran.
+
+set displacement {80 80}
+legalize $displacement
 
 set row_end_space [ord::microns_to_dbu 2.0]
+set site_width    [[[lindex [$block getRows] 0] getSite] getWidth]
 set segments      [dict create]
 foreach row [$block getRows] {
   set box [$row getBBox]
   dict lappend segments [$box yMin] [list [$box xMin] [$box xMax]]
 }
-set shifted 0
+
+# A moved buffer is locked through the legalizations of this stage, so that
+# its neighbours move away from it.
+set shifted {}
 foreach inst [$block getInsts] {
   if {![is_clock_buffer $inst] || [$inst getPlacementStatus] ne "PLACED"} {
     continue
@@ -614,19 +623,22 @@ foreach inst [$block getInsts] {
     }
     set x [$box xMin]
     if {$x - $x_lo < $row_end_space} {
-      set x [expr {$x_lo + $row_end_space}]
+      set sites [expr {int(ceil(double($row_end_space) / $site_width))}]
+      set x [expr {$x_lo + $sites * $site_width}]
     } elseif {$x_hi - [$box xMax] < $row_end_space} {
-      set x [expr {$x_hi - $row_end_space - [$box getDX]}]
+      set sites [expr {int(ceil(double($row_end_space + [$box getDX]) / $site_width))}]
+      set x [expr {$x_hi - $sites * $site_width}]
     }
     if {$x != [$box xMin]} {
       $inst setLocation $x [$box yMin]
-      incr shifted
+      $inst setPlacementStatus LOCKED
+      lappend shifted $inst
+      puts "cts: [$inst getName] moved to x [format %.3f [expr {$x / 1000.0}]] um"
     }
   }
 }
-puts "cts: $shifted clock buffers moved off the row ends"
+puts "cts: [llength $shifted] clock buffers moved off the row ends"
 
-set displacement {80 80}
 legalize $displacement
 estimate_parasitics -placement
 repair_design
@@ -643,6 +655,9 @@ estimate_parasitics -placement
 repair_timing -setup -setup_margin $cts_setup_margin -repair_tns 100
 legalize $displacement
 optimize_mirroring
+foreach inst $shifted {
+  $inst setPlacementStatus PLACED
+}
 global_connect
 
 # =============================================================================
