@@ -601,8 +601,19 @@ foreach row [$block getRows] {
 }
 
 # A moved buffer is locked through the legalizations of this stage, so that
-# its neighbours move away from it.
-set shifted {}
+# its neighbours move away from it. Buffers moved from one row end are lined
+# up from the required space inwards, because two locked buffers on one site
+# stop the legalizer (DPL-0033, R58).
+proc snap_up {value origin step} {
+  return [expr {$origin + int(ceil(double($value - $origin) / $step)) * $step}]
+}
+
+proc snap_down {value origin step} {
+  return [expr {$origin + int(floor(double($value - $origin) / $step)) * $step}]
+}
+
+set shifted  {}
+set frontier [dict create]
 foreach inst [$block getInsts] {
   if {![is_clock_buffer $inst] || [$inst getPlacementStatus] ne "PLACED"} {
     continue
@@ -621,13 +632,30 @@ foreach inst [$block getInsts] {
         || $x_hi - $x_lo < 2 * $row_end_space + [$box getDX]} {
       continue
     }
-    set x [$box xMin]
+    set width [$box getDX]
+    set x     [$box xMin]
     if {$x - $x_lo < $row_end_space} {
-      set sites [expr {int(ceil(double($row_end_space) / $site_width))}]
-      set x [expr {$x_lo + $sites * $site_width}]
+      set key "[$box yMin] $x_lo low"
+      set start [snap_up [expr {$x_lo + $row_end_space}] $x_lo $site_width]
+      if {[dict exists $frontier $key]} {
+        set start [expr {max($start, [dict get $frontier $key])}]
+      }
+      if {$start + $width > ($x_lo + $x_hi) / 2} {
+        continue
+      }
+      set x $start
+      dict set frontier $key [snap_up [expr {$x + $width}] $x_lo $site_width]
     } elseif {$x_hi - [$box xMax] < $row_end_space} {
-      set sites [expr {int(ceil(double($row_end_space + [$box getDX]) / $site_width))}]
-      set x [expr {$x_hi - $sites * $site_width}]
+      set key "[$box yMin] $x_lo high"
+      set end [snap_down [expr {$x_hi - $row_end_space}] $x_lo $site_width]
+      if {[dict exists $frontier $key]} {
+        set end [expr {min($end, [dict get $frontier $key])}]
+      }
+      set x [snap_down [expr {$end - $width}] $x_lo $site_width]
+      if {$x < ($x_lo + $x_hi) / 2} {
+        continue
+      }
+      dict set frontier $key $x
     }
     if {$x != [$box xMin]} {
       $inst setLocation $x [$box yMin]
@@ -658,6 +686,25 @@ optimize_mirroring
 foreach inst $shifted {
   $inst setPlacementStatus PLACED
 }
+
+set near_end 0
+foreach inst [$block getInsts] {
+  if {![is_clock_buffer $inst]} {
+    continue
+  }
+  set box [$inst getBBox]
+  if {![dict exists $segments [$box yMin]]} {
+    continue
+  }
+  foreach segment [dict get $segments [$box yMin]] {
+    lassign $segment x_lo x_hi
+    if {[$box xMin] >= $x_lo && [$box xMax] <= $x_hi && $x_hi - $x_lo >= 2 * $row_end_space + [$box getDX]
+        && ([$box xMin] - $x_lo < $row_end_space || $x_hi - [$box xMax] < $row_end_space)} {
+      incr near_end
+    }
+  }
+}
+puts "cts: $near_end clock buffers left within the row-end space"
 global_connect
 
 # =============================================================================
