@@ -692,6 +692,10 @@ foreach inst [$block getInsts] {
   if {![is_clock_buffer $inst]} {
     continue
   }
+  set output [$inst findITerm Y]
+  if {$output eq "NULL" || [$output getNet] eq "NULL" || [[$output getNet] getSigType] ne "CLOCK"} {
+    continue
+  }
   set box [$inst getBBox]
   if {![dict exists $segments [$box yMin]]} {
     continue
