@@ -593,14 +593,22 @@ database is written unchanged as ``5_eco.odb``. Otherwise the steps are
 these:
 
 1. Global routing is started in incremental mode and the fillers are removed.
-2. Design rules, setup and hold are repaired on the extracted wires of the
-   nets that the repair does not touch. The hold cells are released for the
-   hold repair only.
+2. Design rules are repaired with a 10% slew and capacitance margin. Setup
+   is repaired by sizing, threshold-voltage swaps and pin swaps only, which
+   keep every net's extracted wires. The session has no wire estimate, so a
+   net that a buffer creates has no wire (EST-0027), and placement estimates
+   read 98 ps more optimistic than OpenRCX on R54 (R56). Hold is repaired
+   with 20 ps of setup slack kept, and the hold cells are released for that
+   repair only.
 3. Every cell that the repair did not create or resize is locked, the cells
    that the floorplan fixed among them, and the rest are legalized with the
-   placement stage's reach, so that only new and resized cells move.
+   placement stage's reach, so that only new and resized cells move. A cell
+   that only changed its threshold voltage counts as unchanged, because the
+   kit's three libraries share every outline and pin.
 4. The incremental global route is ended, so that every net on a new,
-   resized or moved cell has guides.
+   resized or moved cell has guides. These nets get new global routes, and
+   in R54 and R55 one of them, the input net of a resized hold cell, came
+   back 3.5 times longer and cost the worst path 71 ps.
 5. Every signal wire is destroyed. Routed again among the wires that stayed,
    one scan-enable pin had no access point and the router stopped (R43,
    DRT-1231), and a second route in the same session ended with 2,817

@@ -79,6 +79,11 @@ R54  slice  2479c3e  detail route  r47     -83.6   -         -7.0    0         0
 R54  slice  fd3a464  sign-off      r47     -101.7  -7,744    +7.2    -         0        4,295
 R50  top    f7def14  detail route  r47     -115.4  -13,074   -26.1   0         0        -
 R55  slice  0ed8839  global route  r47     -15.0   -689      +6.4    0         -        -
+R55  slice  0ed8839  detail route  r55     -25.7   -         -8.4    0         0        -
+R55  slice  c840459  sign-off      r55     -96.5   -1,177    +7.0    -         0        4,292
+R56  slice  c840459  ECO trials    r55     -4.1    -         -7.0    -         -        -
+R58  slice  534f5f9  clock tree    r55     +2.2    0.0       -17.6   -         -        -
+R59  top    534f5f9  global route  r55     -67.2   -7,752    +6.9    0         -        -
 ===  =====  =======  ============  ======  ======  ========  ======  ========  =======  ==========
 
 The notes on single runs are listed below.
@@ -161,9 +166,31 @@ The notes on single runs are listed below.
   recorded at commit fd3a464. R50's detail-route row is its final stage's
   report on the routed database; its ECO was stopped after it had read the
   same figures, and its final database was made from the routed one. R50's
-  sign-off run, not recorded, had not ended at this landing.
+  sign-off run is noted below.
 - R55 is R53's tree database taken through the global route of commit
-  0ed8839 in a build folder of its own, with two threads.
+  0ed8839 in a build folder of its own, with two threads. It was then routed
+  in the slice's own build folder on 6 threads, and its detail-route row
+  gives OpenRCX slack read by its ECO stage before repair. Its sign-off row is
+  the whole run on its final database after the ECO of commit c840459,
+  recorded at that commit.
+- R56 stands for four repair sessions on R54's routed database and SPEF, each
+  ended by reading the SPEF again. Its row is the session that commit c840459
+  makes the setting (sizing and pin swaps on the extracted wires), and its
+  slack is after the SPEF was read again.
+- R57 is R58's third tree trial taken on through the stages of commit 534f5f9
+  in a build folder of its own. It had not reached its route at this landing.
+- R58 stands for three tree-stage trials of the row-end rule on R53's
+  placement, in a build folder of its own with one thread. The second stopped
+  on DPL-0033. Its row is the third, which commit 534f5f9 makes the setting.
+- R59 is the top on the slice views of R54, built from synthesis at commit
+  534f5f9 in a build folder of its own on 8 threads. Its row is the
+  global-route stage's second session. Its detailed route had not ended at
+  this landing.
+- R50's sign-off run, not recorded, ended with the previous session before
+  its drc and levels checks. It read setup at SS -115.4 ps, hold at FF
+  -26.1 ps, port-register skew at SS 108.4 ps (256 of 1,605 port registers
+  over), 1,381 pins over the slew limit and 26 over their capacitance limit,
+  and it passed IR, routing and LVS.
 
 2 Sign-off runs
 ===============
@@ -205,6 +232,14 @@ electrical (6 pins over the slew limit, worst 0.352 ns) and ir (VSS 1.39%)
 stay open on their rows. DRC passes::
 
     SIGNOFF FAIL tmu_slice (not signed off): 22 passed; failed: routing, lvs, record; open: ir, slack, clocks, electrical; not applicable: frozen, antenna, rebuilt, levels, faults
+
+``signoff run signoff/tmu_slice.toml`` ran whole on R55 at commit c840459,
+with ``--record``, in about 22 minutes on 6 threads. Its verdict is SIGNOFF
+OPEN, with 25 checks passed, clocks, routing, lvs and drc among them. Slack
+(setup at SS -96.5 ps, hold passes), electrical (8 pins over the slew limit,
+worst 0.4027 ns) and ir (VSS 1.44%) stay open on their rows::
+
+    SIGNOFF OPEN tmu_slice (not signed off): 25 passed; open: ir, slack, electrical; not applicable: frozen, antenna, rebuilt, levels, faults, record
 
 3 RTL freeze
 ============
