@@ -112,7 +112,9 @@ The tree builder leaves buffers off the rows, and the legalizer put this one
 at its row end after the rule had run. Trial c is commit 534f5f9. Its tree
 reads setup +2.2 ps and hold at FF -17.6 ps before the later stages' repair
 (R53: +1.7 ps and -12.9 ps). R57, the slice taken on from trial c's tree,
-had not reached its route at this landing.
+read -6.6 ps and hold at FF +6.3 ps after its global route in two sessions,
+with no overflow (R55: -15.0 ps and +6.4 ps). Its detailed route was running
+at this landing.
 
 5 Top: the core reset's bypass (R50, R59)
 =========================================
@@ -150,8 +152,8 @@ routed again in a session of its own            -67.2 ps
 
 Hold at FF reads +6.9 ps after the global route. Unlike the slice (R55), the
 top reads worse in the session of its own than at the end of the
-incremental route. Its detailed route was in its third optimization pass at
-this landing.
+incremental route. Its detailed route was still iterating on 8 violations
+after about three hours at this landing.
 
 6 Not run
 =========

@@ -82,6 +82,7 @@ R55  slice  0ed8839  global route  r47     -15.0   -689      +6.4    0         -
 R55  slice  0ed8839  detail route  r55     -25.7   -         -8.4    0         0        -
 R55  slice  c840459  sign-off      r55     -96.5   -1,177    +7.0    -         0        4,292
 R56  slice  c840459  ECO trials    r55     -4.1    -         -7.0    -         -        -
+R57  slice  534f5f9  global route  r55     -6.6    -         +6.3    0         -        -
 R58  slice  534f5f9  clock tree    r55     +2.2    0.0       -17.6   -         -        -
 R59  top    534f5f9  global route  r55     -67.2   -7,752    +6.9    0         -        -
 ===  =====  =======  ============  ======  ======  ========  ======  ========  =======  ==========
@@ -178,14 +179,16 @@ The notes on single runs are listed below.
   makes the setting (sizing and pin swaps on the extracted wires), and its
   slack is after the SPEF was read again.
 - R57 is R58's third tree trial taken on through the stages of commit 534f5f9
-  in a build folder of its own. It had not reached its route at this landing.
+  in a build folder of its own, on 6 threads. Its row is the global-route
+  stage's second session, and its detailed route was running at this
+  landing.
 - R58 stands for three tree-stage trials of the row-end rule on R53's
   placement, in a build folder of its own with one thread. The second stopped
   on DPL-0033. Its row is the third, which commit 534f5f9 makes the setting.
 - R59 is the top on the slice views of R54, built from synthesis at commit
   534f5f9 in a build folder of its own on 8 threads. Its row is the
-  global-route stage's second session. Its detailed route had not ended at
-  this landing.
+  global-route stage's second session. Its detailed route was still
+  iterating on 8 violations after about three hours at this landing.
 - R50's sign-off run, not recorded, ended with the previous session before
   its drc and levels checks. It read setup at SS -115.4 ps, hold at FF
   -26.1 ps, port-register skew at SS 108.4 ps (256 of 1,605 port registers

@@ -94,14 +94,15 @@ The slice's IR miss is at a clock buffer that the legalizer put at its row
 end after the row-end rule had run. The rule now runs after a first
 legalization and lines moved buffers up inwards (commit 534f5f9), which
 leaves 8 of 891 clock buffers within 2 um of a row end, against 279 (R58).
-R57, the slice on that tree, had not been routed at this landing.
+R57, the slice on that tree, read -6.6 ps and hold +6.3 ps after its global
+route (R55: -15.0 ps), and was being routed at this landing.
 
 The top's 1,381 slew pins of R50 are the loads of the core reset's test-mode
 bypass, which the flow held constant with `test_mode` at 0 (a constant net
 gets no repair). The flow mode now leaves `test_mode` free (commit 5b07f19),
 and R59's placement buffers the bypass. R59, the top on R54's slice views at
 commit 534f5f9, read -67.2 ps and hold +6.9 ps at its global route, and its
-detailed route was running at this landing.
+detailed route was still iterating on 8 violations at this landing.
 
 Closed: the specification, the RTL of every unit with all 65 SRAMs, the
 self-checking testbench and its reference model (all runs passing under
