@@ -34,6 +34,77 @@ proc same_layout {master_a master_b} {
   return [expr {[regsub $pattern $master_a {}] eq [regsub $pattern $master_b {}]}]
 }
 
+# Gcell edges around a span, from the block's gcell grid
+proc gcell_span {edges low high} {
+  set first [lindex $edges 0]
+  set last $first
+  foreach edge $edges {
+    if {$edge <= $low} {
+      set first $edge
+    }
+    set last $edge
+    if {$edge > $high} {
+      break
+    }
+  }
+  return [list $first $last]
+}
+
+# Guides of a changed net: every pin's gcells on M1, and the gcells of the
+# pins' bounding box on each routing layer from the lowest to the top layer
+# given, so that the detailed router takes the shortest path it finds.
+proc bbox_guides {block net top_layer} {
+  global min_routing_layer
+  set tech [[ord::get_db] getTech]
+  set grid [$block getGCellGrid]
+  set grid_x [concat [$grid getGridX] [[$block getDieArea] xMax]]
+  set grid_y [concat [$grid getGridY] [[$block getDieArea] yMax]]
+  set pin_boxes {}
+  foreach iterm [$net getITerms] {
+    set box [$iterm getBBox]
+    lappend pin_boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+  }
+  foreach bterm [$net getBTerms] {
+    set box [$bterm getBBox]
+    lappend pin_boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+  }
+  foreach guide [$net getGuides] {
+    odb::dbGuide_destroy $guide
+  }
+  set pin_layer [$tech findLayer M1]
+  set low_layer [$tech findLayer $min_routing_layer]
+  lassign [lindex $pin_boxes 0] x_low y_low x_high y_high
+  foreach pin_box $pin_boxes {
+    lassign $pin_box x0 y0 x1 y1
+    lassign [gcell_span $grid_x $x0 $x1] gx0 gx1
+    lassign [gcell_span $grid_y $y0 $y1] gy0 gy1
+    set rect [odb::Rect]
+    $rect init $gx0 $gy0 $gx1 $gy1
+    set guide [odb::dbGuide_create $net $pin_layer $low_layer $rect 0]
+    $guide setIsConnectedToTerm 1
+    set x_low [expr {min($x_low, $gx0)}]
+    set y_low [expr {min($y_low, $gy0)}]
+    set x_high [expr {max($x_high, $gx1)}]
+    set y_high [expr {max($y_high, $gy1)}]
+  }
+  set rect [odb::Rect]
+  $rect init $x_low $y_low $x_high $y_high
+  set layer $low_layer
+  while {1} {
+    odb::dbGuide_create $net $layer $layer $rect 0
+    if {[$layer getName] eq $top_layer} {
+      break
+    }
+    set upper [$layer getUpperLayer]
+    while {[$upper getType] ne "ROUTING"} {
+      set upper [$upper getUpperLayer]
+    }
+    odb::dbGuide_create $net $layer $upper $rect 0
+    set layer $upper
+  }
+  return [expr {($x_high - $x_low + $y_high - $y_low) / 1000.0}]
+}
+
 proc destroy_wire {net} {
   set wire [$net getWire]
   if {$wire ne "NULL"} {
@@ -194,6 +265,25 @@ if {$setup_before < 0 || $hold_before < 0 || [llength $drc_nets] > 0} {
   foreach object $kept {
     $object setDoNotTouch 0
   }
+
+  # The incremental route sees the other nets' full usage, and in R55 it
+  # took a resized hold cell's input net round a 40-um detour (4.6 to
+  # 16.2 fF), and 129 of 348 changed nets over three times their pins' span.
+  # Changed signal nets are therefore guided over their pins' bounding box,
+  # up to M4 where that box is short and to the top layer where it is long.
+  set long_net_span 20.0
+  set boxed 0
+  foreach net [dict values $touched] {
+    if {[$net getSigType] eq "CLOCK" || [llength [$net getITerms]] + [llength [$net getBTerms]] < 2} {
+      continue
+    }
+    set span [bbox_guides $block $net M4]
+    if {$span > $long_net_span} {
+      bbox_guides $block $net $max_routing_layer
+    }
+    incr boxed
+  }
+  puts "eco: $boxed changed nets guided over their pins' bounding box"
   set moved_guides 0
   dict for {name guides} [net_guides $block] {
     if {[dict exists $touched $name]} {
