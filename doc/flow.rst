@@ -605,10 +605,16 @@ these:
    placement stage's reach, so that only new and resized cells move. A cell
    that only changed its threshold voltage counts as unchanged, because the
    kit's three libraries share every outline and pin.
-4. The incremental global route is ended, so that every net on a new,
-   resized or moved cell has guides. These nets get new global routes, and
-   in R54 and R55 one of them, the input net of a resized hold cell, came
-   back 3.5 times longer and cost the worst path 71 ps.
+4. The incremental global route is ended, and every signal net on a new,
+   resized or moved cell also gets guides over its pins' bounding box: each
+   pin's gcells on M1, and the box on M2 to M4, or to the level's top layer
+   where the box is over 20 um across. The incremental route sees the full
+   usage of every other net. In R55 it took 129 of the 348 changed nets over
+   three times their pins' span, and one of them, the input net of a resized
+   hold cell, from 4.6 to 16.2 fF, which cost the worst path 71 ps and left
+   8 slew pins at sign-off. The new global route is kept beside the box,
+   because with the box alone R57's route stayed at 94 violations after ten
+   iterations.
 5. Every signal wire is destroyed. Routed again among the wires that stayed,
    one scan-enable pin had no access point and the router stopped (R43,
    DRT-1231), and a second route in the same session ended with 2,817

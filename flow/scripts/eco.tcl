@@ -50,11 +50,11 @@ proc gcell_span {edges low high} {
   return [list $first $last]
 }
 
-# Guides of a changed net: every pin's gcells on M1, and the gcells of the
-# pins' bounding box on each routing layer from the lowest to the top layer
-# given, so that the detailed router takes the shortest path it finds.
-proc bbox_guides {block net top_layer} {
-  global min_routing_layer
+# Guides added to a changed net: every pin's gcells on M1, and the gcells of
+# the pins' bounding box on each routing layer from the lowest up to M4, or
+# up to the top layer where the box is long.
+proc add_bbox_guides {block net} {
+  global min_routing_layer max_routing_layer long_net_span
   set tech [[ord::get_db] getTech]
   set grid [$block getGCellGrid]
   set grid_x [concat [$grid getGridX] [[$block getDieArea] xMax]]
@@ -67,9 +67,6 @@ proc bbox_guides {block net top_layer} {
   foreach bterm [$net getBTerms] {
     set box [$bterm getBBox]
     lappend pin_boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
-  }
-  foreach guide [$net getGuides] {
-    odb::dbGuide_destroy $guide
   }
   set pin_layer [$tech findLayer M1]
   set low_layer [$tech findLayer $min_routing_layer]
@@ -87,6 +84,8 @@ proc bbox_guides {block net top_layer} {
     set x_high [expr {max($x_high, $gx1)}]
     set y_high [expr {max($y_high, $gy1)}]
   }
+  set span [expr {($x_high - $x_low + $y_high - $y_low) / 1000.0}]
+  set top_layer [expr {$span > $long_net_span ? $max_routing_layer : "M4"}]
   set rect [odb::Rect]
   $rect init $x_low $y_low $x_high $y_high
   set layer $low_layer
@@ -102,7 +101,6 @@ proc bbox_guides {block net top_layer} {
     odb::dbGuide_create $net $layer $upper $rect 0
     set layer $upper
   }
-  return [expr {($x_high - $x_low + $y_high - $y_low) / 1000.0}]
 }
 
 proc destroy_wire {net} {
@@ -266,24 +264,22 @@ if {$setup_before < 0 || $hold_before < 0 || [llength $drc_nets] > 0} {
     $object setDoNotTouch 0
   }
 
-  # The incremental route sees the other nets' full usage, and in R55 it
-  # took a resized hold cell's input net round a 40-um detour (4.6 to
+  # The incremental route sees the full usage of every other net, and in R55
+  # it took a resized hold cell's input net round a 40-um detour (4.6 to
   # 16.2 fF), and 129 of 348 changed nets over three times their pins' span.
-  # Changed signal nets are therefore guided over their pins' bounding box,
-  # up to M4 where that box is short and to the top layer where it is long.
+  # Changed signal nets therefore also get guides over their pins' bounding
+  # box. With those guides alone, R57's route stayed at 94 violations after
+  # ten iterations, so the new global route stays for where the box is full.
   set long_net_span 20.0
   set boxed 0
   foreach net [dict values $touched] {
     if {[$net getSigType] eq "CLOCK" || [llength [$net getITerms]] + [llength [$net getBTerms]] < 2} {
       continue
     }
-    set span [bbox_guides $block $net M4]
-    if {$span > $long_net_span} {
-      bbox_guides $block $net $max_routing_layer
-    }
+    add_bbox_guides $block $net
     incr boxed
   }
-  puts "eco: $boxed changed nets guided over their pins' bounding box"
+  puts "eco: $boxed changed nets also guided over their pins' bounding box"
   set moved_guides 0
   dict for {name guides} [net_guides $block] {
     if {[dict exists $touched $name]} {
