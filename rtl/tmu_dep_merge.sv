@@ -48,8 +48,10 @@ module tmu_dep_merge
   logic [TERM_W-1:0]   out_word    [3];
   logic [2:0]          out_valid;
   logic                take;
-  logic [TERM_W-1:0]   shifted     [2];
-  logic [2:0]          shifted_valid;
+  logic [TERM_W-1:0]   held_word   [3];
+  logic [TERM_W-1:0]   taken_word  [3];
+  logic [2:0]          held_valid;
+  logic [2:0]          taken_valid;
   logic                room;
   logic [1:0]          fill;
 
@@ -162,22 +164,25 @@ module tmu_dep_merge
   // ===========================================================================
   // Output queue
   // ===========================================================================
-  // dep_ready acts only on the enables of this queue. Choices use the
-  // registered fill level, and the third entry absorbs the word chosen in the
-  // cycle in which the port stalled.
+  // dep_ready acts only on the last select of this queue, because it arrives
+  // late from the network interface. Both next states are formed from
+  // registers alone. Choices use the registered fill level, and the third
+  // entry absorbs the word chosen in the cycle in which the port stalled.
   assign take = out_valid[0] & ports_open & dep_ready;
 
-  always_comb begin
-    if (take) begin
-      shifted[0]    = out_word[1];
-      shifted[1]    = out_word[2];
-      shifted_valid = {1'b0, out_valid[2:1]};
-    end else begin
-      shifted[0]    = out_word[0];
-      shifted[1]    = out_word[1];
-      shifted_valid = out_valid;
-    end
-  end
+  assign held_valid[0]  = out_valid[0] | chosen_valid;
+  assign held_valid[1]  = out_valid[1] | (chosen_valid & out_valid[0]);
+  assign held_valid[2]  = out_valid[2] | (chosen_valid & out_valid[1]);
+  assign taken_valid[0] = out_valid[1] | chosen_valid;
+  assign taken_valid[1] = out_valid[2] | (chosen_valid & out_valid[1]);
+  assign taken_valid[2] = chosen_valid & out_valid[2];
+
+  assign held_word[0]  = out_valid[0] ? out_word[0] : chosen_word;
+  assign held_word[1]  = out_valid[1] ? out_word[1] : chosen_word;
+  assign held_word[2]  = (chosen_valid && out_valid[1] && !out_valid[2]) ? chosen_word : out_word[2];
+  assign taken_word[0] = out_valid[1] ? out_word[1] : chosen_word;
+  assign taken_word[1] = out_valid[2] ? out_word[2] : chosen_word;
+  assign taken_word[2] = (chosen_valid && out_valid[2]) ? chosen_word : out_word[2];
 
   always_ff @(posedge clk) begin
     if (!reset_n) begin
@@ -186,14 +191,10 @@ module tmu_dep_merge
       out_word[1] <= '0;
       out_word[2] <= '0;
     end else begin
-      out_valid[0] <= shifted_valid[0] | chosen_valid;
-      out_valid[1] <= shifted_valid[1] | (chosen_valid & shifted_valid[0]);
-      out_valid[2] <= shifted_valid[2] | (chosen_valid & shifted_valid[1]);
-      out_word[0]  <= shifted_valid[0] ? shifted[0] : chosen_word;
-      out_word[1]  <= shifted_valid[1] ? shifted[1] : chosen_word;
-      if (chosen_valid && shifted_valid[1] && !shifted_valid[2]) begin
-        out_word[2] <= chosen_word;
-      end
+      out_valid   <= take ? taken_valid : held_valid;
+      out_word[0] <= take ? taken_word[0] : held_word[0];
+      out_word[1] <= take ? taken_word[1] : held_word[1];
+      out_word[2] <= take ? taken_word[2] : held_word[2];
     end
   end
 
