@@ -77,6 +77,32 @@ foreach inst [$block getInsts] {
 puts "cts: [llength $block_clock_pins] block clock pins held off the tree"
 
 # =============================================================================
+# Clock gates
+# =============================================================================
+# Where the level names a gate cell, the RTL's ICGx1 gates are resized to it
+# before the tree is built. The gated subtrees set the tree's balance point,
+# and with ICGx4 the slice's ungated registers came 20.9 ps earlier (398.8
+# against 419.7 ps), with the stage's hold at FF at +7.8 ps against -17.6 ps
+# and 680 fewer cells (R61).
+
+if {[info exists clock_gate_cell]} {
+  set gate_master [[ord::get_db] findMaster $clock_gate_cell]
+  if {$gate_master eq "NULL"} {
+    fail "no clock gate cell $clock_gate_cell"
+  }
+  set resized 0
+  foreach inst [$block getInsts] {
+    set name [[$inst getMaster] getName]
+    if {[string match ICG* $name] && $name ne $clock_gate_cell} {
+      $inst swapMaster $gate_master
+      incr resized
+    }
+  }
+  legalize {40 40}
+  puts "cts: $resized clock gates resized to $clock_gate_cell"
+}
+
+# =============================================================================
 # Clock tree
 # =============================================================================
 

@@ -120,6 +120,7 @@ set clock_wire_layer       M5
 set clock_root_buffer      BUFx12f_ASAP7_75t_R
 set clock_cluster_diameter 40
 set sram_clock_buffer      BUFx6f_ASAP7_75t_R
+set clock_gate_cell        ICGx4_ASAP7_75t_R
 set cts_setup_margin       0
 set grt_setup_margin       0
 set hold_margin            10
