@@ -85,6 +85,12 @@ R56  slice  c840459  ECO trials    r55     -4.1    -         -7.0    -         -
 R57  slice  534f5f9  global route  r55     -6.6    -         +6.3    0         -        -
 R58  slice  534f5f9  clock tree    r55     +2.2    0.0       -17.6   -         -        -
 R59  top    534f5f9  global route  r55     -67.2   -7,752    +6.9    0         -        -
+R57  slice  534f5f9  detail route  r57     -19.4   -         -4.9    0         0        -
+R60  slice  16b7ac1  ECO trials    r57     -       -         -       -         -        -
+R59  top    534f5f9  detail route  r57     -141.0  -13,442   -12.7   0         0        -
+R59  top    534f5f9  sign-off      r57     -124.8  -16,720   -7.7    -         0        4,088
+R61  slice  8d5b82f  clock tree    r57     +3.3    0.0       +7.8    -         -        -
+R62  slice  8d5b82f  clock tree    r57     +1.1    0.0       +6.7    -         -        -
 ===  =====  =======  ============  ======  ======  ========  ======  ========  =======  ==========
 
 The notes on single runs are listed below.
@@ -180,20 +186,37 @@ The notes on single runs are listed below.
   slack is after the SPEF was read again.
 - R57 is R58's third tree trial taken on through the stages of commit 534f5f9
   in a build folder of its own, on 6 threads. Its row is the global-route
-  stage's second session, and its detailed route was running at this
-  landing.
+  stage's second session. Its first detailed route was stopped by the end of
+  a session, and it was routed again on 5 threads.
 - R58 stands for three tree-stage trials of the row-end rule on R53's
   placement, in a build folder of its own with one thread. The second stopped
   on DPL-0033. Its row is the third, which commit 534f5f9 makes the setting.
 - R59 is the top on the slice views of R54, built from synthesis at commit
   534f5f9 in a build folder of its own on 8 threads. Its row is the
-  global-route stage's second session. Its detailed route was still
-  iterating on 8 violations after about three hours at this landing.
+  global-route stage's second session.
 - R50's sign-off run, not recorded, ended with the previous session before
   its drc and levels checks. It read setup at SS -115.4 ps, hold at FF
   -26.1 ps, port-register skew at SS 108.4 ps (256 of 1,605 port registers
   over), 1,381 pins over the slew limit and 26 over their capacitance limit,
   and it passed IR, routing and LVS.
+- R57's detail-route row gives OpenRCX slack read by its ECO stage before
+  repair. Its ECO was first run with the guides of commit 16b7ac1 and stopped
+  at 94 violations after ten passes, then with those of commit 04a0def, which
+  was still routing at the landing that recorded it.
+- R59 is the top on the slice views and GDS of R54, in a build folder of its
+  own. Its detailed route was stopped by the end of a session and run again.
+  Its detail-route row is the final stage's report on the routed database,
+  without an ECO. Its sign-off row is the whole run on that database,
+  recorded at commit 534f5f9: WNS is the output setup, TNS that of setup in
+  the func mode, and hold that at FF, with -43.7 ps in the shift mode.
+- R60 stands for two repair sessions on R55's routed database that stop at
+  the incremental global route, with and without the global-route stage's
+  layer settings, and an ECO with the guides of commit 16b7ac1 on that
+  database, stopped in its second pass for memory.
+- R61 and R62 are R57's placement taken through the tree stage with ICGx4
+  gates, R62 with a sink cluster size of 40 as well, in build folders of
+  their own on 2 threads. R61 ran first as a trial edit and again at commit
+  8d5b82f, with the same figures.
 
 2 Sign-off runs
 ===============
@@ -243,6 +266,18 @@ OPEN, with 25 checks passed, clocks, routing, lvs and drc among them. Slack
 worst 0.4027 ns) and ir (VSS 1.44%) stay open on their rows::
 
     SIGNOFF OPEN tmu_slice (not signed off): 25 passed; open: ir, slack, electrical; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+``signoff run signoff/tmu_top.toml`` ran whole on R59 at commit 534f5f9,
+with ``--record``, in about 65 minutes on 8 threads, of which drc took most.
+Its verdict is SIGNOFF FAIL with 23 checks passed, routing, lvs, crossings
+and bench among them. IR and drc fail only on the pending rows that commit
+still held, and every item that they judge passes. Slack (setup at SS
+-94.9 ps, output setup -124.8 ps, hold at FF -7.7 ps and -43.7 ps in the
+shift mode), clocks (port-register skew 66.9 ps), electrical (2,283 slew pins
+and 36 capacitance pins) and levels (no slice run judged R54's GDS) stay
+open::
+
+    SIGNOFF FAIL tmu_top (not signed off): 23 passed; failed: ir, drc; open: slack, clocks, electrical, levels; not applicable: frozen, antenna, rebuilt, faults, record
 
 3 RTL freeze
 ============

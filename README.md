@@ -17,16 +17,15 @@ flow on the ASAP7 kit at 1.1 GHz (909 ps) at SS.
 The routed slice (run R55): three term banks and the departing buffer above the
 four position banks, with the corridor between them, the two lane channels,
 and the port strip along the pin edge. M5 is closed over the pin side of each
-SRAM. The routed top (run R25) is in `runs/images/tmu_top_final.png`.
+SRAM. The routed top (run R59) is in `runs/images/tmu_top_r59.png`.
 
 ## Targets and results
 
 The block is **not signed off**. The table compares the specification's targets
 with the latest measured figures and names the run of each (`runs/runs.rst`).
 The slice's sign-off figures come from R55 (recorded at commit c840459) and
-the top's from R25 (commit c0444bb, with the slice views of R22), except
-where a row names R50, whose top sign-off run on R43's slice views was not
-recorded and ended before its drc check. Both levels' recorded `signoff run`
+the top's from R59 (recorded at commit 534f5f9, with the slice views and GDS
+of R54). Both levels' recorded `signoff run`
 figures are in `runs/signoff.csv`. Flat figures still rest on R22's slice.
 
 | Target | Specification | Measured | Run |
@@ -39,7 +38,7 @@ figures are in `runs/signoff.csv`. Flat figures still rest on R22's slice.
 | Core clock at SS, placed top | 909 ps, WNS at most 45 ps short | WNS +4.0 ps | R25 |
 | Core clock at SS, top after the clock tree | 909 ps | WNS +0.3 ps, hold at FF +5.2 ps | R50 |
 | Core clock at SS, top on routed estimates after repair | 909 ps, hold at FF | WNS -17.6 ps, hold at FF -30.5 ps (R59: -67.2 ps and +6.9 ps) | R50 |
-| Core clock, routed top at sign-off | 909 ps, hold at FF | WNS -115.4 ps, hold at FF -26.1 ps, without ECO, not recorded (R25: -442.2 ps and -123.5 ps) | R50 |
+| Core clock, routed top at sign-off | 909 ps, hold at FF | WNS -94.9 ps, output setup -124.8 ps, hold at FF -7.7 ps and -43.7 ps in shift mode, without ECO (R25: -442.2 ps and -123.5 ps) | R59 |
 | Core clock, flat across both levels | 909 ps, hold at FF | WNS -495.2 ps, hold at FF -178.5 ps, skew between levels 306.8 ps | R22, R25 |
 | Migration of 6,144 terms | at most 1,000 cycles | 911 cycles | bench, 4d31686 |
 | Position load, 1,024 writes | about 2,700 cycles | 2,736 cycles | bench, 4d31686 |
@@ -50,14 +49,14 @@ figures are in `runs/signoff.csv`. Flat figures still rest on R22's slice.
 | Slice global route | no overflow | none, with M5 closed over 8 um of each SRAM's pin side | R43 |
 | Slice detailed route | no violation | none after the route stage and the ECO; sign-off's routing, LVS and DRC checks pass | R55 |
 | Top global route | no overflow | none, before and after repair | R50 |
-| Top detailed route | no violation | none, after 6 iterations (route stage 60 minutes on 10 threads) | R25 |
+| Top detailed route | no violation | none (route stage 13,408 s on 8 threads); sign-off's routing, LVS and DRC checks pass | R59 |
 | Channels between slices | at most 12 um | 11.95 um columns, 11.88 um rows | R25 |
 | Block aspect | 1.5:1 | 1.50:1 (497.34 x 331.56 um) | R25 |
-| Port-register skew | 5% of the period (45.5 ps) | slice passes, top 108.4 ps at SS, not recorded (sign-off's clocks check; R25: 117.5 ps) | R55, R50 |
-| Clock pin slew at TT | 60 ps | slice passes; top 111.2 ps at one register, 2 of 5,873 pins over, not recorded | R55, R50 |
+| Port-register skew | 5% of the period (45.5 ps) | slice passes, top 66.9 ps at SS (sign-off's clocks check; R25: 117.5 ps) | R55, R59 |
+| Clock pin slew at TT | 60 ps | both pass | R55, R59 |
 | Coverage, lines and branches | 90% | slice 100% and 98.4%, top 100% and 99.3% | 89be772 |
 | Mutants | 26 of 30, 14 of 20 | slice 27 and 18, top 29 and 19 | 89be772 |
-| Static IR drop | 1% slice, 2% top | slice VSS 1.44%, VDD passes; top passes, not recorded (R25: VDD 2.42%, VSS 58.3%) | R55, R50 |
+| Static IR drop | 1% slice, 2% top | slice VSS 1.44%, VDD passes; top passes (R25: VDD 2.42%, VSS 58.3%) | R55, R59 |
 | Layer RC table against OpenRCX | 5% | slice passes, every layer from M2 to M5 within 1.5%; top 6 of 12 figures miss | R43, R25 |
 | Stage margins | at most 20 ps optimistic | placement and tree 86.1 and 84.6 ps (slice), 446 ps (top); global route passes | R43, R25 |
 
@@ -74,42 +73,39 @@ sign-off's SS parasitics that spread is 56.8 ps in the slice (350.5 to
 ## Status
 
 The recorded sign-off runs are R55 (slice, recorded at commit c840459) and
-R25 (top). R55 gives SIGNOFF OPEN with 25 checks passed, clocks, routing, LVS
-and DRC among them, and stays open on slack (-96.5 ps), electrical (8 pins,
-worst 0.40 ns) and IR (VSS 1.44%). The top has not been signed off on the
-current flow. R50, the top routed on R43's slice views, read setup -115.4 ps
-and hold -26.1 ps in a sign-off run that was not recorded and ended before
-its drc check. That run passed IR, so the top's IR row is removed. The run
-record of this work is `runs/r55_eco_and_reset_bypass.rst`.
+R59 (top, recorded at commit 534f5f9). R55 gives SIGNOFF OPEN with 25 checks
+passed, clocks, routing, LVS and DRC among them, and stays open on slack
+(-96.5 ps), electrical (8 pins, worst 0.40 ns) and IR (VSS 1.44%). R59, the
+top routed on R54's slice views without an ECO, gives SIGNOFF FAIL with 23
+checks passed, routing, LVS and crossings among them. Its IR and DRC checks
+fail only on pending rows that its commit still held, and every item that
+they judge passes. It stays open on slack (setup -94.9 ps, output setup
+-124.8 ps, hold -7.7 ps at FF and -43.7 ps in the shift mode), port-register
+skew (66.9 ps), electrical (2,283 slew pins, worst on the multicast's wire
+between its stages) and levels. The run record of this work is
+`runs/r57_eco_guides_and_gates.rst`.
 
-R55 is the slice routed from its two-session global route (commit 0ed8839).
-OpenRCX read it at -25.7 ps before the ECO (R54: -83.6 ps). The ECO had
-repaired setup on nets without wires (EST-0027), and now repairs by sizing
-and pin swaps on the extracted wires (commit c840459), which claims what the
-extraction then confirms within 4 ps (R56). The ECO still loses 71 ps on one
-path, because it resizes a hold cell and its input net is routed again from a
-new global route that detours (4.6 to 16.2 fF). That is the next ECO fix.
+R55's ECO loses 71 ps and leaves its 8 slew pins on nets whose new global
+route detours, because the incremental route sees the full usage of every
+other net. The ECO now adds guides over each changed net's pin box to that
+route (commit 04a0def). R57, the slice on the tree with clock buffers off
+the row ends, read -19.4 ps and hold -4.9 ps on OpenRCX before its ECO. Its
+ECO changed 526 nets, and its route with these guides was at 24 violations
+after ten passes at this landing, slower than R55's. A chain in its build
+folder goes on to the views and a recorded sign-off run.
 
-The slice's IR miss is at a clock buffer that the legalizer put at its row
-end after the row-end rule had run. The rule now runs after a first
-legalization and lines moved buffers up inwards (commit 534f5f9), which
-leaves 8 of 891 clock buffers within 2 um of a row end, against 279 (R58).
-R57, the slice on that tree, read -6.6 ps and hold +6.3 ps after its global
-route (R55: -15.0 ps), and was being routed at this landing.
-
-The top's 1,381 slew pins of R50 are the loads of the core reset's test-mode
-bypass, which the flow held constant with `test_mode` at 0 (a constant net
-gets no repair). The flow mode now leaves `test_mode` free (commit 5b07f19),
-and R59's placement buffers the bypass. R59, the top on R54's slice views at
-commit 534f5f9, read -67.2 ps and hold +6.9 ps at its global route, and its
-detailed route was still iterating on 8 violations at this landing.
+With ICGx4 clock gates in place of ICGx1 the slice's tree comes 21 ps
+earlier and its hold at FF passes at the tree stage (R61, commit 8d5b82f),
+not yet routed. The departure merge's `dep_ready` path, the top's worst setup
+path in R59, is shortened in the RTL (commit 0d8b71f, proven equal to the
+previous RTL) and not yet in a top run.
 
 Closed: the specification, the RTL of every unit with all 65 SRAMs, the
 self-checking testbench and its reference model (all runs passing under
 `signoff run` at both levels, with coverage and mutants), constraints for the
 func, capture and shift modes, and the flow's stages from synthesis to GDS,
 with the ECO in the chain (the final stage reads `5_eco.odb`). The slice's
-routing, LVS, DRC and clocks pass at sign-off (R55). The size check passes on R22 and R25
+routing, LVS, DRC and clocks pass at sign-off (R55), and so do the top's routing, LVS, crossings and every item of its IR and DRC checks (R59). The size check passes on R22 and R25
 (202,954 cells in all against the plan as corrected at RTL freeze, +0.0%; the
 original estimate was about 178,000, +14.0%). `make handoff` writes the
 hand-off views of both levels (section Building). The project's own checks
@@ -120,25 +116,28 @@ their channel limits.
 Open, each with its figure in `signoff/pending`:
 
 - Slice setup, -96.5 ps at SS after the ECO (R55), -25.7 ps before it. The
-  worst path, from lane 0's head index to the departing stage, loses its
-  slack in the ECO's new route of a resized hold cell's input net. Hold
-  passes.
+  worst path loses its slack in the ECO's new route of a resized hold cell's
+  input net. The guides of commit 04a0def are meant to fix that, and R57's
+  ECO with them had not ended at this landing. Hold passes.
 - Slice IR, VSS 1.44% against 1% (R55), at the row-end clock buffer that
   commit 534f5f9 moves (R58), not yet routed.
-- Slice data slew, 8 pins over 0.32 ns at SS, worst 0.40 ns (R55).
-- The slice's insertion delay of about 420 ps against the plan's 250 ps. The
-  tree builder puts seven delay buffers (about 200 ps) at the root of the
-  ungated register tree to match the subtrees behind the clock gates. Held
-  off the tree, the gates leave a register tree of 223 ps, but no tap reached
-  them in time, and a tree of their own needs a second tree run that stopped
-  in OpenROAD (CTS-0065, R48).
+- Slice data slew, 8 pins over 0.32 ns at SS, worst 0.40 ns (R55), all on
+  the ECO's detoured nets.
+- The slice's insertion delay of about 420 ps against the plan's 250 ps,
+  which the top's tree must lead by and which costs the top's port paths
+  OCV. The tree builder puts delay buffers at the root of the ungated
+  register tree to match the subtrees behind the 44 clock gates. Three
+  attempts: gates held off the tree, which no tap reached in time (R48);
+  ICGx4 gates, 21 ps earlier (R61, now the setting); a larger sink cluster,
+  no further gain (R62).
 - About 3,200 slice hold cells on scan inputs. Chains stitched by clock gate
   removed 2,700 buffers but overflowed the global route (R35) and were
   withdrawn.
-- Top timing, slew and skew at sign-off (R25 recorded; R50 not recorded:
-  setup -115.4 ps, hold -26.1 ps, 1,381 slew pins, port-register skew
-  108.4 ps). R59 carries the bypass fix and is not yet routed.
-- The top's DRC and levels, from the slice's verdict.
+- Top timing, slew and skew at sign-off (R59). The top has no ECO, because
+  its ECO would route every net again in about the route's 3.7 hours. Its
+  multicast wire between the stages reads far worse routed than at the
+  global-route repair.
+- The top's levels, from the slice's verdict.
 - Flat timing, the layer RC table at the top, and the stage margins at both
   levels. On R54's routed slice the placement estimates read setup +14.2 ps
   against OpenRCX's -83.6 ps (R56), and no setup margin is set yet.
