@@ -80,8 +80,8 @@ R57, box   15,091      437         103         102
 R57, both  14,603      421         123         85
 =========  ==========  ==========  ==========  ==========
 
-The ECO with both kinds of guide (commit 04a0def) was at 24 violations after
-its tenth pass and still routing at this landing, and a chain in its build folder goes on to the final stage, the
+The ECO with both kinds of guide (commit 04a0def) was at 17 violations after
+its twelfth pass and still routing at this landing, and a chain in its build folder goes on to the final stage, the
 views and ``signoff run --record``. Its sign-off is therefore not part of
 this record.
 
@@ -175,7 +175,8 @@ Commit 0d8b71f forms both next states of the output queue from registers and
 lets ``dep_ready`` drive only the last select. Yosys (``equiv_make``,
 ``equiv_simple -seq 2``, ``equiv_induct -seq 2``) proves all 3,458 compared
 signals of the queue equal to the previous RTL, and the top bench passes
-(16 of 16 items under ``signoff run --only lock,design,bench``). No top has
+(16 of 16 items under ``signoff run --only lock,design,bench``), and so does
+the mutants check, with the survivors already listed. No top has
 been built from it yet.
 
 6 Not run

@@ -90,8 +90,8 @@ route detours, because the incremental route sees the full usage of every
 other net. The ECO now adds guides over each changed net's pin box to that
 route (commit 04a0def). R57, the slice on the tree with clock buffers off
 the row ends, read -19.4 ps and hold -4.9 ps on OpenRCX before its ECO. Its
-ECO changed 526 nets, and its route with these guides was at 24 violations
-after ten passes at this landing, slower than R55's. A chain in its build
+ECO changed 526 nets, and its route with these guides was at 17 violations
+after twelve passes at this landing, slower than R55's. A chain in its build
 folder goes on to the views and a recorded sign-off run.
 
 With ICGx4 clock gates in place of ICGx1 the slice's tree comes 21 ps
