@@ -38,6 +38,14 @@ read_sdc_strict $sdc_file
 
 set block [ord::get_db_block]
 
+# Round 2, and every round of a level whose route takes hours, changes
+# threshold voltages only, since that keeps every cell's outline, pins and
+# wires. A new route of every net for R67's 4 changed nets stood at 27
+# violations after 46 passes, mostly M4 shorts, and a route of the changed
+# nets alone among the wires that stayed stopped on the scan pin of an
+# untouched flop (R68, DRT-1231).
+set vt_only [expr {$round == 2 || ([info exists eco_vt_only] && $eco_vt_only)}]
+
 proc net_guides {block} {
   set guides [dict create]
   foreach net [$block getNets] {
@@ -126,6 +134,35 @@ proc add_bbox_guides {block net} {
   }
 }
 
+# Drivers of nets over the slew limit, moved to the fastest threshold
+# voltage of the same cell
+proc swap_slew_drivers {} {
+  with_output_to_variable report {report_check_types -max_slew -violators}
+  set drivers {}
+  foreach {-> name} [regexp -all -inline -line {^(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+[-0-9.]+\s+\(VIOLATED\)} $report] {
+    set pin [get_pins -quiet $name]
+    if {$pin eq ""} {
+      continue
+    }
+    foreach driver [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction==output"] {
+      set inst [get_cells -of_objects $driver]
+      if {$inst ni $drivers} {
+        lappend drivers $inst
+      }
+    }
+  }
+  set swapped 0
+  foreach inst $drivers {
+    set master [get_property $inst ref_name]
+    set twin [regsub {_ASAP7_75t_(R|L)$} $master _ASAP7_75t_SL]
+    if {$twin ne $master && [[ord::get_db] findMaster $twin] ne "NULL"} {
+      replace_cell $inst $twin
+      incr swapped
+    }
+  }
+  return $swapped
+}
+
 proc destroy_wire {net} {
   set wire [$net getWire]
   if {$wire ne "NULL"} {
@@ -173,7 +210,9 @@ if {$round == 2 && [file exists $report_dir/eco_drc.rpt]} {
   }
 }
 set drc_nets {}
-if {$route_violations > 0} {
+if {$route_violations > 0 && $vt_only} {
+  puts "eco: the $route_violations route violations stay, since this round routes nothing"
+} elseif {$route_violations > 0} {
   set channel [open $drc_report]
   foreach {-> name} [regexp -all -inline -line {net:(\S+)} [read $channel]] {
     set net [$block findNet $name]
@@ -191,9 +230,14 @@ if {$route_violations > 0} {
 }
 puts "eco: [llength $drc_nets] nets with route violations"
 
+set slew_violations [sta::max_slew_violation_count]
+set cap_violations [sta::max_capacitance_violation_count]
+puts "eco: $slew_violations slew and $cap_violations capacitance violations"
+
 set repaired 0
 set reroute 0
-if {$setup_before < 0 || $hold_before < 0 || [llength $drc_nets] > 0} {
+if {$setup_before < 0 || $hold_before < 0 || [llength $drc_nets] > 0
+    || $slew_violations > 0 || $cap_violations > 0} {
   set repaired 1
 
   # Clock gates and their enable nets are kept where the level says so, for
@@ -224,14 +268,21 @@ if {$setup_before < 0 || $hold_before < 0 || [llength $drc_nets] > 0} {
   }
   set guides_before [net_guides $block]
 
+  # R66's six slew pins lay on two nets of BUFx2 cells that round 1's
+  # repair_design had placed (up to 0.386 ns). Their SLVT twins brought four
+  # of the six within the limit on the same wires, so slew drivers move to
+  # SLVT first.
+  if {$slew_violations > 0} {
+    set swapped [swap_slew_drivers]
+    set slew_violations [sta::max_slew_violation_count]
+    puts "eco: $swapped slew drivers moved to SLVT, $slew_violations slew violations left"
+  }
+
   # Sign-off read six data pins of R43 up to 10% over the slew limit after
   # a repair without margin, so the repair keeps that margin. It runs only
   # where a pin is over its limit, because every net that it touches is
   # routed again.
-  set slew_violations [sta::max_slew_violation_count]
-  set cap_violations [sta::max_capacitance_violation_count]
-  puts "eco: $slew_violations slew and $cap_violations capacitance violations"
-  if {$slew_violations > 0 || $cap_violations > 0} {
+  if {!$vt_only && ($slew_violations > 0 || $cap_violations > 0)} {
     repair_design -slew_margin 10 -cap_margin 10
   }
 
@@ -245,15 +296,17 @@ if {$setup_before < 0 || $hold_before < 0 || [llength $drc_nets] > 0} {
   # session (EST-0027), and placement estimates in its place read 98 ps more
   # optimistic than OpenRCX on R54: a full repair then claimed +0.5 ps where
   # the extracted wires gave -62.5 ps. Sizing alone claimed +0.1 ps for -4.1.
-  repair_timing -setup -setup_margin 0 -repair_tns 100 \
-    -skip_buffering -skip_gate_cloning -skip_buffer_removal
+  if {!$vt_only} {
+    repair_timing -setup -setup_margin 0 -repair_tns 100 \
+      -skip_buffering -skip_gate_cloning -skip_buffer_removal
+  }
 
   # Hold buffers keep 20 ps of setup slack, for the same missing wires and
   # for the new global route of every net that they touch. On R54 a resized
   # hold cell's input net went from 4.6 to 16.8 fF in that route, and a path
   # through it from +18.2 to -101.7 ps. The margin applies only where the
   # route left a hold miss, because the earlier stages already kept it.
-  if {$hold_before < 0} {
+  if {$hold_before < 0 && !$vt_only} {
     unset_dont_use $cells(hold_cells)
     repair_timing -hold -hold_margin $hold_margin -setup_margin 20
     set_dont_use $cells(hold_cells)

@@ -59,7 +59,11 @@ if {![info exists env(GRT_REPAIR)] || $env(GRT_REPAIR) ne "0"} {
   }
   puts "grt: [llength $kept] clock gates and enable nets kept from the repair"
   global_route -start_incremental -allow_congestion
-  repair_design
+  if {[info exists grt_slew_margin]} {
+    repair_design -slew_margin $grt_slew_margin
+  } else {
+    repair_design
+  }
   repair_timing -setup -setup_margin $grt_setup_margin -repair_tns 100
   unset_dont_use $cells(hold_cells)
   repair_timing -hold -hold_margin $grt_hold_margin -setup_margin $grt_setup_margin

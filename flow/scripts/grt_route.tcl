@@ -20,6 +20,26 @@ source [file join [file dirname [info script]] grt_common.tcl]
 estimate_parasitics -placement
 lassign [route_level $report_dir/grt_congestion.rpt] congestion overflow
 puts "grt: overflow $overflow"
+
+# The new route can lengthen a net that the repair session left within the
+# slew limit. Such nets are buffered within an incremental route, which
+# keeps every other net's route.
+set new_route_slew ""
+if {[info exists grt_slew_margin]} {
+  estimate_parasitics -global_routing
+  set slew_violations [sta::max_slew_violation_count]
+  set new_route_slew $slew_violations
+  puts "grt: $slew_violations slew violations on the new route"
+  if {$slew_violations > 0} {
+    global_route -start_incremental -allow_congestion
+    repair_design -slew_margin $grt_slew_margin
+    legalize {80 80}
+    global_route -end_incremental -allow_congestion
+    estimate_parasitics -global_routing
+    set new_route_slew "$slew_violations, [sta::max_slew_violation_count] after repair"
+    puts "grt: [sta::max_slew_violation_count] slew violations after repair"
+  }
+}
 global_connect
 
 # The kit's technology LEF has no antenna rules, so this finds nothing
@@ -48,6 +68,9 @@ set report [open $report_dir/grt.txt a]
 puts $report ""
 puts $report [string trimright $congestion]
 puts $report [string trimright $repair_lines]
+if {$new_route_slew ne ""} {
+  puts $report [format "%-30s %s" slew_violations_new_route $new_route_slew]
+}
 close $report
 report_checks -path_delay max -format full_clock_expanded -fields {slew cap fanout} \
   -scenes $setup_corner -group_path_count 5 > $report_dir/grt_setup.txt

@@ -131,6 +131,13 @@ set grt_setup_margin       15
 set hold_margin            10
 set grt_hold_margin        10
 
+# Of R66's 33 data pins over the slew limit on OpenRCX's wires before its
+# ECO (0.352 to 0.538 ns), 28 read 0.264 to 0.299 ns on the global route and
+# 5 read up to 0.647 ns on the new route of the global route's second
+# session, which no repair saw. Repair on the global route therefore keeps
+# a slew margin in percent, in both sessions.
+set grt_slew_margin        20
+
 # =============================================================================
 # Detailed route
 # =============================================================================

@@ -111,6 +111,11 @@ set grt_hold_margin        10
 
 set route_iterations       64
 
+# The top's detailed route took 13,408 s on 8 threads in R59, and R63's
+# first route had not ended after 3 h 50 min, so its ECO swaps threshold
+# voltages only and keeps every wire.
+set eco_vt_only            1
+
 # =============================================================================
 # Scan
 # =============================================================================
