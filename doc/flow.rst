@@ -507,7 +507,17 @@ Setting               Slice                            Top
 ====================  ===============================  ===============================================
 ``grt_guard_layer``   M6                               none
 ``grt_adjustments``   M2 0.3, M3 0.2, M4 0.3, M5 0.2   M2 to M5 0.3, M6 0.0, M7 0.1
+``grt_slew_margin``   20                               none
 ====================  ===============================  ===============================================
+
+The slew margin is in percent and applies to the design-rule repair in both
+global-route sessions. On R66's slice, the 28 pins over the slew limit on
+OpenRCX's wires that the global route had within it read 0.264 to 0.299 ns
+there, and 0.352 to 0.375 ns after the detailed route. Five more pins read up
+to 0.647 ns on the second session's new route, which no repair had seen, so
+with a margin the second session buffers the nets over the limit within an
+incremental route and reports their count as ``slew_violations_new_route``.
+The top keeps its repair without margin until a top run measures one.
 
 FastRoute halves a transition layer over every gcell that a macro obstructs on
 the layer below. At the top this is M6 over the slices, which keeps 4 of its 9
@@ -600,8 +610,11 @@ database is written unchanged as ``5_eco.odb``. Otherwise the steps are
 these:
 
 1. Global routing is started in incremental mode and the fillers are removed.
-2. Design rules are repaired with a 10% slew and capacitance margin, only
-   when a pin is over its limit. Setup is repaired first by
+2. The drivers of nets over the slew limit move to the SLVT twin of their
+   cell. On R66 this brought four of the six pins left after round 1 within
+   the limit on the same wires. Design rules are then repaired with a 10%
+   slew and capacitance margin, only when a pin is still over its limit.
+   Setup is repaired first by
    threshold-voltage swaps alone, which keep every cell's outline and wires,
    and then by sizing and pin swaps, which keep every net's extracted wires.
    The session has no wire estimate, so a net that a buffer creates has no
@@ -636,11 +649,20 @@ The stage then checks placement, scan chains, macros and supply connections,
 writes ``5_eco.odb`` and reports the slack before repair, and whether the
 block was routed again, in ``reports/eco.txt``.
 
-A second round (``ECO_ROUND=2``) repeats these steps on round 1's database
-and its own extraction (``5_eco.spef``) and writes ``5_eco2.odb``. Each full
-new route moves every wire, so round 1's repair can leave a few ps. R66 read
--2.2 ps of setup and 6 slew pins at sign-off after round 1. When round 1
-leaves nothing to repair, round 2 writes its input unchanged.
+A second round (``ECO_ROUND=2``) works on round 1's database and its own
+extraction (``5_eco.spef``) and writes ``5_eco2.odb``. Each full new route
+moves every wire, so round 1's repair can leave a few ps. R66 read -2.2 ps of
+setup and 6 slew pins at sign-off after round 1. Round 2 changes threshold
+voltages only, for slew drivers and setup paths, and routes nothing. A new
+route of every net for the 4 nets that R67's round 2 changed stood at 27
+violations after 46 passes, 26 of them M4 shorts. A route of
+the changed nets alone among the wires that stayed stopped after 8 minutes
+on the scan input of an untouched flop (R68, DRT-1231). When round 1 leaves
+nothing to repair, round 2 writes its input unchanged.
+
+A level with ``eco_vt_only`` set (the top) changes threshold voltages only in
+round 1 as well, and leaves any route violations as they are, because its
+detailed route takes hours (R59, 13,408 s on 8 threads).
 
 The final stage reads ``5_eco2.odb`` and extracts it again, so the final
 reports give the slack after the ECO.

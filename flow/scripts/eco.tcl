@@ -41,7 +41,7 @@ set block [ord::get_db_block]
 # Round 2, and every round of a level whose route takes hours, changes
 # threshold voltages only, since that keeps every cell's outline, pins and
 # wires. A new route of every net for R67's 4 changed nets stood at 27
-# violations after 46 passes, mostly M4 shorts, and a route of the changed
+# violations after 46 passes, 26 of them M4 shorts, and a route of the changed
 # nets alone among the wires that stayed stopped on the scan pin of an
 # untouched flop (R68, DRT-1231).
 set vt_only [expr {$round == 2 || ([info exists eco_vt_only] && $eco_vt_only)}]
