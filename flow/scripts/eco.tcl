@@ -144,9 +144,13 @@ proc swap_slew_drivers {} {
     if {$pin eq ""} {
       continue
     }
-    foreach driver [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction==output"] {
+    set net [get_nets -of_objects $pin]
+    if {[[sta::sta_to_db_net $net] getSigType] eq "CLOCK"} {
+      continue
+    }
+    foreach driver [get_pins -quiet -of_objects $net -filter "direction==output"] {
       set inst [get_cells -of_objects $driver]
-      if {$inst ni $drivers} {
+      if {$inst ni $drivers && ![[sta::sta_to_db_inst $inst] isDoNotTouch]} {
         lappend drivers $inst
       }
     }
@@ -381,9 +385,11 @@ if {$setup_before < 0 || $hold_before < 0 || [llength $drc_nets] > 0
     incr boxed
   }
   puts "eco: $boxed changed nets also guided over their pins' bounding box"
+  # A round that changes threshold voltages alone moves no cell, so every
+  # routed wire stays valid whatever guides the incremental route gives.
   set moved_guides 0
   dict for {name guides} [net_guides $block] {
-    if {[dict exists $touched $name]} {
+    if {$vt_only || [dict exists $touched $name]} {
       continue
     }
     if {![dict exists $guides_before $name] || [dict get $guides_before $name] ne $guides} {
