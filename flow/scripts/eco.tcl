@@ -292,8 +292,23 @@ if {$setup_before < 0 || $hold_before < 0 || [llength $drc_nets] > 0
 
   # Threshold-voltage swaps come first, since they keep every cell's
   # outline, pins and wires, and a repair made of them alone needs no new
-  # route.
+  # route. The resizer's swap also takes a hold cell to a buffer of another
+  # outline (HB4xp67_R to BUFx4_SL in R69's round 2), which undoes the hold
+  # repair and moves pins, so hold cells are kept from it where nothing is
+  # routed again.
+  set kept_delay_cells {}
+  if {$vt_only} {
+    foreach inst [$block getInsts] {
+      if {[string match HB* [[$inst getMaster] getName]] && ![$inst isDoNotTouch]} {
+        $inst setDoNotTouch 1
+        lappend kept_delay_cells $inst
+      }
+    }
+  }
   repair_timing -setup -setup_margin 0 -repair_tns 100 -sequence vt_swap
+  foreach inst $kept_delay_cells {
+    $inst setDoNotTouch 0
+  }
 
   # Any setup left is repaired by sizing and pin swaps only, which keep the
   # extracted wires. A net that the resizer builds has no wire in this
@@ -360,6 +375,9 @@ if {$setup_before < 0 || $hold_before < 0 || [llength $drc_nets] > 0
     destroy_wire $net
   }
   puts "eco: [dict size $touched] nets on changed cells"
+  if {$vt_only && [dict size $touched] > 0} {
+    fail "a threshold-voltage round changed the nets [lsort [dict keys $touched]]"
+  }
 
   # Where overflow is left, the incremental global route also moves nets
   # that pass through it. Their old wires would no longer lie inside their
