@@ -261,6 +261,22 @@ if {$setup_before < 0 || $hold_before < 0 || [llength $drc_nets] > 0
     }
   }
 
+  # A threshold-voltage swap within the incremental global route destroys
+  # the wires of the swapped cell's nets, which left 10 nets of R69's round 2
+  # unrouted at sign-off. In a round that routes nothing, every signal wire
+  # is therefore detached from its net for the repair and attached again
+  # after it.
+  set detached {}
+  if {$vt_only} {
+    foreach net [$block getNets] {
+      set wire [$net getWire]
+      if {$wire ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+        $wire detach
+        lappend detached [list $net $wire]
+      }
+    }
+  }
+
   global_route -start_incremental -allow_congestion
   remove_fillers
 
@@ -386,6 +402,10 @@ if {$setup_before < 0 || $hold_before < 0 || [llength $drc_nets] > 0
   foreach object $kept {
     $object setDoNotTouch 0
   }
+  foreach entry $detached {
+    lassign $entry net wire
+    $wire attach $net
+  }
 
   # The incremental route sees the full usage of every other net, and in R55
   # it took a resized hold cell's input net round a 40-um detour (4.6 to
@@ -466,6 +486,17 @@ if {$reroute} {
   set channel [open $report_dir/eco${suffix}_drc.rpt]
   set eco_violations [llength [regexp -all -inline -line {^violation type:} [read $channel]]]
   close $channel
+}
+
+set unrouted {}
+foreach net [$block getNets] {
+  if {[$net getSigType] ni {POWER GROUND} && [$net getWire] eq "NULL"
+      && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
+    lappend unrouted [$net getName]
+  }
+}
+if {[llength $unrouted] > 0} {
+  fail "[llength $unrouted] nets without a wire, among them [lrange $unrouted 0 4]"
 }
 
 check_placement -verbose
