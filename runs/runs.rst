@@ -98,6 +98,11 @@ R63  top    82ded33  global route  r63     -4.8    -24       +5.5    0         -
 R66  slice  9261549  detail route  r63     -42.8   -         -3.0    0         0        -
 R66  slice  d1143b6  sign-off      r63     -2.2    -4        +6.7    -         0        4,223
 R67  slice  de55a87  ECO round 2   r63     -2.2    -4        +6.7    -         27       -
+R68  slice  dbbdd9d  ECO trial     r67     -2.2    -4        +6.7    -         -        -
+R69  slice  79333aa  global route  r67     -8.3    -29       +6.7    0         -        -
+R69  slice  79333aa  detail route  r67     -48.1   -         -2.9    0         0        -
+R69  slice  79333aa  ECO round 1   r67     -2.3    -         +6.3    -         0        -
+R69  slice  050979b  final         r67     +2.3    0.0       +6.3    -         0        -
 ===  =====  =======  ============  ======  ======  ========  ======  ========  =======  ==========
 
 The notes on single runs are listed below.
@@ -233,6 +238,17 @@ The notes on single runs are listed below.
 - R67 is R66's databases restamped at commit de55a87 for the ECO's second
   round. Its slack is that of the round's input, and its count is the
   router's at its 46th pass, where the run stood at the landing.
+- R68 is the ECO's second round on R67's input with a route of the changed
+  nets alone, run from a copy of R67's build folder with that change to the
+  ECO script, which was not committed. The router stopped in its first pass
+  (DRT-1231). Its slack is that of the round's input.
+- R69 is R66's tree database taken through the global route with a slew
+  margin, in a build folder of its own. Its detail-route row gives OpenRCX
+  slack read by its ECO stage before repair, and its ECO row the extraction
+  after round 1. Round 2, the final stage, the views and sign-off ran at
+  commit 050979b, which leaves round 1's steps at the slice unchanged. Two
+  earlier starts of round 2, at commits 79333aa and b42b278, were stopped
+  or discarded (record r67, section 2).
 - R66's detail-route row gives OpenRCX slack read by its ECO stage before
   repair. Its route ran at commit 9261549 and its ECO, final and sign-off at
   commit d1143b6, whose flow files differ only in the ECO.

@@ -326,6 +326,34 @@ if {$setup_before < 0 || $hold_before < 0 || [llength $drc_nets] > 0
     $inst setDoNotTouch 0
   }
 
+  # The swap can also pick a cell of another outline with the same function
+  # (R63's top ECO: 10 nets, among them a port buffer's on pw_valid). Where
+  # nothing is routed again, such a cell becomes the twin of its original
+  # cell in the threshold voltage that the swap chose.
+  if {$vt_only} {
+    set twinned 0
+    foreach inst [$block getInsts] {
+      set name [$inst getName]
+      set master [[$inst getMaster] getName]
+      if {![dict exists $masters $name] || [same_layout [dict get $masters $name] $master]} {
+        continue
+      }
+      set original [dict get $masters $name]
+      regexp {_ASAP7_75t_(R|L|SL)$} $master -> vt
+      set twin [regsub {_ASAP7_75t_(R|L|SL)$} $original _ASAP7_75t_$vt]
+      if {[[ord::get_db] findMaster $twin] eq "NULL"} {
+        set twin $original
+      }
+      set cell [get_cells -quiet $name]
+      if {$cell eq ""} {
+        fail "instance $name is not found in the timing network"
+      }
+      replace_cell $cell $twin
+      incr twinned
+    }
+    puts "eco: $twinned cells of another outline put back to their own outline"
+  }
+
   # Any setup left is repaired by sizing and pin swaps only, which keep the
   # extracted wires. A net that the resizer builds has no wire in this
   # session (EST-0027), and placement estimates in its place read 98 ps more
