@@ -20,7 +20,7 @@ other entries are flow or sign-off runs. A row whose covering test or run has
 not yet been run is marked planned, and one whose run still fails is marked
 open.
 
-The statuses are those of the runs in the run table up to R66. A bench row is
+The statuses are those of the runs in the run table up to R69. A bench row is
 passed when its test passes in the bench check of both recorded sign-off runs,
 on the slice of run R22 and on the top of run R25, and its status names those
 two runs.
@@ -100,13 +100,13 @@ The findings and their fixes are listed in the following table.
 |      | fifth or sixth column. The slice becomes at  |          | around two lane channels, and a port strip along the | the placed slice, slice global | (R16) and block 1.50:1       |
 |      | least 126 um wide, which gives a die of 568  |          | pin edge carries all cross traffic and the slice     | route (port strip demand)      | (R25). The slice routes with |
 |      | x 322 um (1.76:1) at 31% utilization.        |          | pins. The pins are on the 99 um south edge, and the  |                                | no overflow and passes       |
-|      |                                              |          | slices are oriented in the top so that every pin     |                                | routing, LVS and DRC (R55),  |
+|      |                                              |          | slices are oriented in the top so that every pin     |                                | routing, LVS and DRC (R69),  |
 |      |                                              |          | edge faces the row channel.                          |                                | and so does the top (R59).   |
 +------+----------------------------------------------+----------+------------------------------------------------------+--------------------------------+------------------------------+
-| 10   | About 33 mA per slice on 35 M5 straps, fed   | medium   | The top's M8 straps cross the slices at a pitch of   | slice sign-off ir, top         | open. The slice fails at     |
-|      | only where the top's straps cross 50 um      |          | at most 20 um. The slice IR run is fed only at those | sign-off ir                    | 1.44% on VSS (R55, VDD       |
-|      | apart, drops about 7.4 mV (1.06%) along the  |          | crossing points on its M5 straps, so its limit of    |                                | passes). The top passes on   |
-|      | straps. A slice run fed along every strap    |          | 1.0% includes the drop along the straps. The top run |                                | both rails (R59).            |
+| 10   | About 33 mA per slice on 35 M5 straps, fed   | medium   | The top's M8 straps cross the slices at a pitch of   | slice sign-off ir, top         | passed. The slice passes on  |
+|      | only where the top's straps cross 50 um      |          | at most 20 um. The slice IR run is fed only at those | sign-off ir                    | both rails (R69, after 1.44% |
+|      | apart, drops about 7.4 mV (1.06%) along the  |          | crossing points on its M5 straps, so its limit of    |                                | on VSS in R55), and the top  |
+|      | straps. A slice run fed along every strap    |          | 1.0% includes the drop along the straps. The top run |                                | on both rails (R59).         |
 |      | sees under 0.2% and the top run sees only    |          | is fed on M9 at a 50 um bump pitch per rail, with a  |                                |                              |
 |      | abstract pins, so both pass at a true drop   |          | limit of 2.0%.                                       |                                |                              |
 |      | of about 3.1%.                               |          |                                                      |                                |                              |

@@ -103,6 +103,7 @@ R69  slice  79333aa  global route  r67     -8.3    -29       +6.7    0         -
 R69  slice  79333aa  detail route  r67     -48.1   -         -2.9    0         0        -
 R69  slice  79333aa  ECO round 1   r67     -2.3    -         +6.3    -         0        -
 R69  slice  050979b  final         r67     +2.3    0.0       +6.3    -         0        -
+R63  top    dbbdd9d  detail route  r67     -80.8   -         -16.4   0         0        -
 ===  =====  =======  ============  ======  ======  ========  ======  ========  =======  ==========
 
 The notes on single runs are listed below.
@@ -249,6 +250,10 @@ The notes on single runs are listed below.
   commit 050979b, which leaves round 1's steps at the slice unchanged. Two
   earlier starts of round 2, at commits 79333aa and b42b278, were stopped
   or discarded (record r67, section 2).
+- R63's detail-route row gives OpenRCX slack read by its ECO stage before
+  repair. The route ran again from R63's global route at commit dbbdd9d,
+  whose route inputs equal those of commit 82ded33, and its ECO at commit
+  e057e18.
 - R66's detail-route row gives OpenRCX slack read by its ECO stage before
   repair. Its route ran at commit 9261549 and its ECO, final and sign-off at
   commit d1143b6, whose flow files differ only in the ECO.
