@@ -178,8 +178,15 @@ read::
     eco: no net changed, the routed wires stay
 
 Its setup repair swapped 364 cells and claimed -44.6 ps with 33 endpoints
-left. The hold miss at FF and the 345 slew pins need cells that a round
-without a route cannot add.
+left, which round 2's own extraction confirmed on the unchanged wires::
+
+    eco: round 2, before repair, setup WNS -44.6 ps, hold WNS -16.4 ps
+    eco: 343 slew and 0 capacitance violations
+
+Round 2 swapped 13 more cells and gained nothing. Its worst endpoint is the
+enable of a multicast clock gate, which the top keeps from the repairs. The
+hold miss at FF and the 343 slew pins need cells that a round without a
+route cannot add.
 
 4 Not run
 =========

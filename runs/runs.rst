@@ -104,6 +104,7 @@ R69  slice  79333aa  detail route  r67     -48.1   -         -2.9    0         0
 R69  slice  79333aa  ECO round 1   r67     -2.3    -         +6.3    -         0        -
 R69  slice  050979b  final         r67     +2.3    0.0       +6.3    -         0        -
 R63  top    dbbdd9d  detail route  r67     -80.8   -         -16.4   0         0        -
+R69  slice  e2c3b58  sign-off      r67     +2.3    0.0       +6.3    -         0        4,235
 ===  =====  =======  ============  ======  ======  ========  ======  ========  =======  ==========
 
 The notes on single runs are listed below.
@@ -327,6 +328,16 @@ passes. Slack (setup at SS -2.2 ps on 3 endpoints, hold passes) and
 electrical (6 slew pins, worst 0.386 ns) stay open::
 
     SIGNOFF FAIL tmu_slice (not signed off): 25 passed; failed: ir; open: slack, electrical; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+``signoff run signoff/tmu_slice.toml`` ran whole on R69 at commit e2c3b58,
+with ``--record``, in 33 minutes on 5 threads. Its verdict is SIGNOFF PASS,
+with 28 checks passed. Setup at SS reads +2.3 ps and hold at FF +6.3 ps, and
+no pin is over a slew or capacitance limit. An earlier run on the same
+databases at commit 050979b, stopped before its end, had passed every item
+but the two pending rows that the commit still held, which were then
+removed::
+
+    SIGNOFF PASS tmu_slice: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
 
 3 RTL freeze
 ============

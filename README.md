@@ -12,18 +12,19 @@ The unit is eight hardened slices (`tmu_slice`, three lanes each) and a top
 (`tmu_top`), in SystemVerilog, built with the project's own Yosys and OpenROAD
 flow on the ASAP7 kit at 1.1 GHz (909 ps) at SS.
 
-<img src="runs/images/tmu_slice_r66.png" alt="routed slice" width="200">
+<img src="runs/images/tmu_slice_r69.png" alt="routed slice" width="200">
 
-The routed slice (run R66): three term banks and the departing buffer above the
+The routed slice (run R69): three term banks and the departing buffer above the
 four position banks, with the corridor between them, the two lane channels,
 and the port strip along the pin edge. M5 is closed over the pin side of each
 SRAM. The routed top (run R59) is in `runs/images/tmu_top_r59.png`.
 
 ## Targets and results
 
-The block is **not signed off**. The table compares the specification's targets
+The block is **not signed off**. The slice gives SIGNOFF PASS on its own
+(R69), and the top does not. The table compares the specification's targets
 with the latest measured figures and names the run of each (`runs/runs.rst`).
-The slice's sign-off figures come from R66 (recorded at commit d1143b6) and
+The slice's sign-off figures come from R69 (recorded at commit e2c3b58) and
 the top's from R59 (recorded at commit 534f5f9, with the slice views and GDS
 of R54). Both levels' recorded `signoff run` figures are in
 `runs/signoff.csv`. Flat figures come from R59's top with R54's slice.
@@ -32,9 +33,9 @@ of R54). Both levels' recorded `signoff run` figures are in
 |---|---|---|---|
 | Core clock at SS, placed slice | 909 ps, WNS at most 45 ps short | WNS +4.0 ps | R16 |
 | Core clock at SS, slice on routed estimates | 909 ps | WNS -135.4 ps, hold at FF -6.1 ps | R20 |
-| Core clock, routed slice on OpenRCX before its ECO | 909 ps, hold at FF | WNS -42.8 ps, hold at FF -3.0 ps, 33 slew pins (R55: -25.7 ps and -8.4 ps) | R66 |
-| Core clock at SS, slice global route after repair with a 15 ps setup margin, route in a session of its own | 909 ps | WNS +0.2 ps, hold at FF +6.3 ps (R55 without margin: -15.0 ps) | R66 |
-| Core clock, routed slice at sign-off | 909 ps, hold at FF | WNS -2.2 ps after the ECO's first round (3 endpoints), hold passes (R55: -96.5 ps) | R66 |
+| Core clock, routed slice on OpenRCX before its ECO | 909 ps, hold at FF | WNS -48.1 ps, hold at FF -2.9 ps, no slew pin (R66: -42.8 ps, -3.0 ps and 33 slew pins) | R69 |
+| Core clock at SS, slice global route after repair with a 15 ps setup margin and a 20% slew margin, route in a session of its own | 909 ps | WNS -8.3 ps, TNS -29.2 ps, hold at FF +6.7 ps (R66 without slew margin: +0.2 ps) | R69 |
+| Core clock, routed slice at sign-off | 909 ps, hold at FF | WNS +2.3 ps at SS, hold +6.3 ps at FF, after the ECO's two rounds (R66: -2.2 ps; R55: -96.5 ps) | R69 |
 | Core clock at SS, placed top | 909 ps, WNS at most 45 ps short | WNS +4.0 ps | R25 |
 | Core clock at SS, top after the clock tree | 909 ps | WNS +0.3 ps, hold at FF +5.2 ps | R50 |
 | Core clock at SS, top on routed estimates after repair | 909 ps, hold at FF | WNS -4.8 ps, TNS -24.1 ps, hold at FF +5.5 ps (R59: -67.2 ps, -7,751.9 ps and +6.9 ps) | R63 |
@@ -44,19 +45,19 @@ of R54). Both levels' recorded `signoff run` figures are in
 | Position load, 1,024 writes | about 2,700 cycles | 2,736 cycles | bench, 4d31686 |
 | Cells in all, routed | about 178,000 | 273,376 standard cells without taps and fillers (slice 30,569, top 28,824) | R54, R59 |
 | SRAMs | 65 | 65 | R04 |
-| SLVT share per level | at most 35% | slice 1.5%, top 2.6% | R54, R59 |
+| SLVT share per level | at most 35% | slice 1.7% (final stage), top 2.6% | R69, R59 |
 | Slice starting utilization | 52% | 51.3% of the row area | R16 |
 | Slice global route | no overflow | none, with M5 closed over 8 um of each SRAM's pin side | R43 |
-| Slice detailed route | no violation | none after the route stage (2,946 s on 7 threads) and the ECO; sign-off's routing, LVS and DRC checks pass | R66 |
+| Slice detailed route | no violation | none after the route stage (4,187 s on 5 threads) and the ECO's new route (4,046 s for the round); sign-off's routing, LVS and DRC checks pass | R69 |
 | Top global route | no overflow | none, before and after repair | R50 |
 | Top detailed route | no violation | none (route stage 13,408 s on 8 threads); sign-off's routing, LVS and DRC checks pass | R59 |
 | Channels between slices | at most 12 um | 11.95 um columns, 11.88 um rows | R25 |
 | Block aspect | 1.5:1 | 1.50:1 (497.34 x 331.56 um) | R25 |
-| Port-register skew | 5% of the period (45.5 ps) | slice passes, top 66.9 ps at SS (sign-off's clocks check; R25: 117.5 ps) | R66, R59 |
-| Clock pin slew at TT | 60 ps | both pass | R66, R59 |
+| Port-register skew | 5% of the period (45.5 ps) | slice passes, top 66.9 ps at SS (sign-off's clocks check; R25: 117.5 ps) | R69, R59 |
+| Clock pin slew at TT | 60 ps | both pass | R69, R59 |
 | Coverage, lines and branches | 90% | slice 100% and 98.4%, top 100% and 99.3% | 89be772 |
 | Mutants | 26 of 30, 14 of 20 | slice 27 and 18, top 29 and 19 | 89be772 |
-| Static IR drop | 1% slice, 2% top | both levels pass (R55: slice VSS 1.44%; R25: top VDD 2.42%, VSS 58.3%) | R66, R59 |
+| Static IR drop | 1% slice, 2% top | both levels pass (R55: slice VSS 1.44%; R25: top VDD 2.42%, VSS 58.3%) | R69, R59 |
 | Layer RC table against OpenRCX | 5% | slice passes, every layer from M2 to M5 within 1.9%; top: R25's table missed 4 of 12 figures on R59, and the table is fitted again to R59, not yet measured on a run that used it | R66, R59 |
 | Stage margins | at most 20 ps optimistic | slice passes (placement 4.4 ps, tree 5.5 ps, global route -12.6 ps after its 15 ps margin); top 446 ps at placement, not measured since | R66, R25 |
 
@@ -72,78 +73,79 @@ sign-off's SS parasitics that spread is 46.3 ps in the slice (346.6 to
 
 ## Status
 
-The recorded sign-off runs are R66 (slice, recorded at commit d1143b6) and
-R59 (top, recorded at commit 534f5f9). R66 gives SIGNOFF FAIL with 25 checks
-passed, clocks, routing, LVS, DRC and the IR drop among them. Its IR check
-fails only because the pending row that its commit held no longer fails, and
-that row is removed. It stays open on slack (setup -2.2 ps at SS on 3
-endpoints, hold passes) and electrical (6 slew pins, worst 0.386 ns). R59,
-the top routed on R54's slice views without an ECO, gives SIGNOFF FAIL with
-23 checks passed, routing, LVS and crossings among them, and stays open on
-slack (setup -94.9 ps, output setup -124.8 ps, hold -7.7 ps at FF and
--43.7 ps in the shift mode), port-register skew (66.9 ps), electrical (2,283
-slew pins, worst on the multicast's wire between its stages) and levels. The
-run record of this work is `runs/r63_margins_and_estimates.rst`.
+The recorded sign-off runs are R69 (slice, recorded at commit e2c3b58) and
+R59 (top, recorded at commit 534f5f9). R69 gives **SIGNOFF PASS** for
+`tmu_slice`: setup at SS +2.3 ps, hold at FF +6.3 ps, no pin over a slew
+or capacitance limit, and routing, LVS, DRC, clocks and the IR drop pass.
+R59, the top routed on R54's slice views without an ECO, gives SIGNOFF FAIL
+with 23 checks passed, routing, LVS and crossings among them, and stays
+open on slack (setup -94.9 ps, output setup -124.8 ps, hold -7.7 ps at FF
+and -43.7 ps in the shift mode), port-register skew (66.9 ps), electrical
+(2,283 slew pins, worst on the multicast's wire between its stages) and
+levels. The run records of this work are `runs/r63_margins_and_estimates.rst`
+and `runs/r67_eco_rounds_and_slew.rst`.
 
-R66 is the slice on ICGx4 clock gates (R61's tree) with a 15 ps setup margin
-in the global route's repair. Its ECO repairs setup by threshold-voltage
-swaps first, which keep every wire. Its design-rule and hold repair still
-changed 591 nets, and the new route of every net left -2.2 ps and 6 slew
-pins. The ECO now has a second round on its own extraction (commit
-e6e85c7). On R66 that round buffered 2 nets and swapped 3 cells, but its new
-route of every net stayed between 12 and 27 violations from its 8th to its
-46th pass (R67), where round 1's had ended clean at its 9th.
+R69 is the slice on R66's clock tree with a 20% slew margin in the global
+route's repair, in both of its sessions. No pin was over the slew limit on
+OpenRCX after the route, where R66 had 33. The ECO's first round repaired
+setup by threshold-voltage swaps and hold with 300 buffers, and routed every
+net again, cleanly. Its second round swaps threshold voltages only and routes
+nothing, because a new route for R67's 4 changed nets did not converge and a
+route of those nets alone stopped on a pin of an untouched flop (R68). Two
+faults of that round were found and fixed on R69: the resizer's swap took a
+hold cell to a buffer of another outline, and a swap within the incremental
+global route destroyed the swapped cells' wires, which sign-off's parasitics
+check caught.
 
 R63 is the top with signal wires estimated with the RC table's fitted mean
 in place of M6's values, the table fitted again to R59, the departure
 merge's shorter `dep_ready` path and a shift-mode exception at the reset
 synchronizers' first stages. Its global route read -4.8 ps and TNS
--24.1 ps, where R59's read -67.2 ps and -7,751.9 ps, and its repair found 4
-slew violations against 378. R63's detailed route was running at this
-landing.
+-24.1 ps, where R59's read -67.2 ps and -7,751.9 ps. Its detailed route
+ended without violation after 64 passes in 16,914 s on 10 threads, and
+OpenRCX then read setup -80.8 ps, hold -16.4 ps at FF and 484 slew pins.
+The top's ECO swaps threshold voltages only, since its route takes hours,
+and R63's final stage and sign-off on R69's slice views were running at
+this landing.
 
 Closed: the specification, the RTL of every unit with all 65 SRAMs, the
 self-checking testbench and its reference model (all runs passing under
 `signoff run` at both levels, with coverage and mutants), constraints for the
-func, capture and shift modes, and the flow's stages from synthesis to GDS,
-with the ECO in the chain (the final stage reads `5_eco2.odb`). The slice's
-routing, LVS, DRC, clocks and IR drop pass at sign-off (R66), and so do the
-top's routing, LVS, crossings and every item of its IR and DRC checks (R59).
-The size check passes (202,954 cells in all against the plan as corrected at
-RTL freeze, +0.0%; the original estimate was about 178,000, +14.0%).
-`make handoff` writes the hand-off views of both levels (section Building).
-The project's own checks ran on R59 with R54: scan shift passes through all
-41 chains, the four-state run passes, and the cell count and SLVT share pass.
-The layout figures ran last on R22 and R25.
+func, capture and shift modes, the flow's stages from synthesis to GDS with
+the ECO in the chain (the final stage reads `5_eco2.odb`), and the slice's
+sign-off (R69). The top's routing, LVS, crossings and every item of its IR
+and DRC checks pass (R59). The size check passes (202,954 cells in all
+against the plan as corrected at RTL freeze, +0.0%; the original estimate
+was about 178,000, +14.0%). `make handoff` writes the hand-off views of both
+levels (section Building). The project's own checks ran on R59 with R54:
+scan shift passes through all 41 chains, the four-state run passes, and the
+cell count and SLVT share pass.
 
 Open, each with its figure in `signoff/pending`:
 
-- Slice setup, -2.2 ps at SS on 3 endpoints (R66), and 6 slew pins, worst
-  0.386 ns. These nets read within the limit on the global route's
-  estimates, and the route lost the setup margin there (+0.2 ps at global
-  route, -42.8 ps on OpenRCX before the ECO). The ECO's second round
-  repairs both, but its new route of every net did not converge (R67, 27
-  violations after 46 passes). The ECO stage reports the violations that
-  its route leaves and does not stop on them, so sign-off's routing check
-  catches them.
+- Top timing, slew and skew at sign-off (R59). R63's estimates and route
+  are better, and its threshold-voltage ECO brought its setup from -80.8 ps
+  to -44.6 ps on the same wires (round 2's extraction), with hold at FF
+  -16.4 ps and 343 slew pins left, so the top will still fail there. A top
+  ECO with buffers and hold cells routes every net again, which the flow
+  does not do at the top.
+- The top's levels check, which needs the slice's passing run on the GDS
+  that the top reads (R69's, from R63 on).
 - The slice's insertion delay, 346.6 to 393.0 ps at its port registers at SS
-  (mean 365.1 ps, R66) against the plan's 250 ps,
-  which the top's tree must lead by and which costs the top's port paths
-  OCV. Three attempts: gates held off the tree, which no tap reached in time
-  (R48); ICGx4 gates, 21 ps earlier (R61, now the setting); a larger sink
-  cluster, no further gain (R62).
-- About 4,200 slice hold cells, most on scan inputs (R54). Chains stitched by
-  clock gate removed 2,700 buffers but overflowed the global route (R35) and
-  were withdrawn.
-- Top timing, slew and skew at sign-off (R59). The top has no ECO, because
-  its ECO would route every net again in about the route's 3.7 hours. R63
-  changes the estimates behind most of these misses and is not yet routed.
-- The top's levels, from the slice's verdict.
+  (mean 365.1 ps, R66) against the plan's 250 ps, which the top's tree must
+  lead by and which costs the top's port paths OCV. Three attempts: gates
+  held off the tree, which no tap reached in time (R48); ICGx4 gates, 21 ps
+  earlier (R61, now the setting); a larger sink cluster, no further gain
+  (R62).
+- About 4,200 slice hold cells, most on scan inputs (R54), and a hold cell
+  on the term banks' write data that R66's worst setup path still carried.
+  Chains stitched by clock gate removed 2,700 buffers but overflowed the
+  global route (R35) and were withdrawn.
 - Flat timing on R59 with R54: setup -173.5 ps at SS through a slice input's
   hold cell (752 ps), hold -11.75 ps at FF and 125.1 ps of skew between the
   levels. The layer RC table at the top, refitted to R59, is not yet
   measured on a run that used it, and the top's stage margins are not yet
-  measured on R63. Both pass at the slice on R66.
+  measured on R63.
 
 ## Release 1.0
 
@@ -151,11 +153,12 @@ Release 1.0 is not yet cut. It is to be the first commit at which one
 `make signoff` from a clean checkout has rebuilt both levels to GDS, with the
 ECO's two rounds, and recorded `signoff run` at both, with the table above
 corrected from that run. No such run has been made: the slice takes about
-three hours to GDS with its ECO and the top about six, more than one working
-session, so the release run is to continue over two sessions from the saved
-stage databases. Until then the best routed databases are R66 for the slice
-and R59 for the top, whose figures this README gives, and the block is not
-signed off. Closed and open items are those of the Status section above.
+four hours to GDS with its ECO on 5 threads (R69) and the top about seven
+on 10 (R63), more than one working session, so the release run is to
+continue over two sessions from the saved stage databases. Until then the
+best routed databases are R69 for the slice, which signs off, and R59 for
+the top, whose figures this README gives, and the block is not signed off.
+Closed and open items are those of the Status section above.
 
 ## RTL freeze
 
@@ -175,7 +178,7 @@ alone decides sign-off), `openroad`, `yosys` with `read_slang`, `verilator`,
 |---|---|
 | `make ci` | the test command: sign-off's lock, design, bench, coverage and mutants checks at both levels, the slice flow through global placement, the early sign-off runs and the floorplan check |
 | `make gds-tmu_slice` | the slice from synthesis to GDS in `build/flow/tmu_slice/` (stages `synth`, `floorplan`, `pdn`, `gpl`, `place`, `cts`, `grt`, `route`, `eco` in two rounds, `final`, `gds`) |
-| `make eco-tmu_slice` | two rounds, each an OpenRCX extraction in a session of its own and then timing repair by threshold-voltage swaps, sizing and buffers, with a new detailed route of every net on its guides where a net changed (`5_eco.odb`, `5_eco2.odb`); `final` reads the second |
+| `make eco-tmu_slice` | two rounds, each on an OpenRCX extraction made in a session of its own: round 1 repairs by threshold-voltage swaps, sizing and buffers and routes every net again on its guides where a net changed (`5_eco.odb`), round 2 swaps threshold voltages only and routes nothing (`5_eco2.odb`); `final` reads the second, and the top's rounds both swap threshold voltages only |
 | `make views-tmu_slice` | the slice's abstract and one Liberty a corner for the top, from its final database (`VIEW_SOURCE=4_cts` for an early top) |
 | `make gds-tmu_top` | the top from synthesis to GDS in `build/flow/tmu_top/` |
 | `make signoff` | both levels to GDS, `signoff run` at each level, and the project's own checks (`make own-checks`) |
