@@ -141,6 +141,15 @@ Round 2                             none         2 swaps, no route
 Setup, final stage                  -2.2 ps      +2.3 ps
 ==================================  ===========  ===========
 
+Sign-off gives SIGNOFF PASS for the slice on R69 at commit e2c3b58, with
+setup +2.3 ps at SS and hold +6.3 ps at FF. The project's own checks on
+R69's final database pass: the RC table, every layer from M2 to M5 within
+3.1% of OpenRCX (C of M5 1.031), the stage margins (placement -0.1 ps, tree
+1.0 ps and global route -25.6 ps more optimistic than sign-off, the last
+after its 15 ps margin), the layout figures (utilization 91.5%, clock
+arrivals at the 221 port registers from 368.1 to 407.5 ps at SS) and the
+scan shift through the slice's 4 chains.
+
 R69's first ECO round ran at commit 79333aa, and its second round and the
 later stages at commit 050979b. The changes between the two leave every
 step of the first round at the slice as it was, since the slice's first
@@ -192,7 +201,7 @@ route cannot add.
 =========
 
 At this landing R63's second ECO round, final stage, GDS and sign-off on
-R69's slice views and GDS were running. The layout figures, flat timing and
-the hand-off views were not run on R69 or R63, and no ``make signoff`` from
-a clean checkout was run. The hold cell on the term banks' write data that
+R69's slice views and GDS were running. Flat timing and the hand-off views
+were not run on R69 or R63, nor the layout figures on R63, and no
+``make signoff`` from a clean checkout was run. The hold cell on the term banks' write data that
 R66's worst setup path carried was not moved.

@@ -333,9 +333,9 @@ electrical (6 slew pins, worst 0.386 ns) stay open::
 with ``--record``, in 33 minutes on 5 threads. Its verdict is SIGNOFF PASS,
 with 28 checks passed. Setup at SS reads +2.3 ps and hold at FF +6.3 ps, and
 no pin is over a slew or capacitance limit. An earlier run on the same
-databases at commit 050979b, stopped before its end, had passed every item
-but the two pending rows that the commit still held, which were then
-removed::
+databases at commit 050979b, stopped before its end, had passed every check
+that it reached except for the two pending rows that the commit still
+held, which were then removed::
 
     SIGNOFF PASS tmu_slice: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
 

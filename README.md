@@ -58,8 +58,8 @@ of R54). Both levels' recorded `signoff run` figures are in
 | Coverage, lines and branches | 90% | slice 100% and 98.4%, top 100% and 99.3% | 89be772 |
 | Mutants | 26 of 30, 14 of 20 | slice 27 and 18, top 29 and 19 | 89be772 |
 | Static IR drop | 1% slice, 2% top | both levels pass (R55: slice VSS 1.44%; R25: top VDD 2.42%, VSS 58.3%) | R69, R59 |
-| Layer RC table against OpenRCX | 5% | slice passes, every layer from M2 to M5 within 1.9%; top: R25's table missed 4 of 12 figures on R59, and the table is fitted again to R59, not yet measured on a run that used it | R66, R59 |
-| Stage margins | at most 20 ps optimistic | slice passes (placement 4.4 ps, tree 5.5 ps, global route -12.6 ps after its 15 ps margin); top 446 ps at placement, not measured since | R66, R25 |
+| Layer RC table against OpenRCX | 5% | slice passes, every layer from M2 to M5 within 3.1%; top: R25's table missed 4 of 12 figures on R59, and the table is fitted again to R59, not yet measured on a run that used it | R69, R59 |
+| Stage margins | at most 20 ps optimistic | slice passes (placement -0.1 ps, tree 1.0 ps, global route -25.6 ps after its 15 ps margin); top 446 ps at placement, not measured since | R69, R25 |
 
 The port-register skew is sign-off's figure, the largest distance of a port
 register's clock arrival from the mean arrival of the registers on port paths,
@@ -68,8 +68,8 @@ diagnostic only, with no limit applied. It takes every register whose D input
 is reached from an input port, or whose output reaches an output port, through
 combinational cells alone, times its clock pin midway between the early and
 late arrival, and gives the spread from the earliest to the latest. On
-sign-off's SS parasitics that spread is 46.3 ps in the slice (346.6 to
-393.0 ps, R66) and 156.8 ps in the top (684.1 to 840.9 ps, R25).
+sign-off's SS parasitics that spread is 39.3 ps in the slice (368.1 to
+407.5 ps, R69) and 156.8 ps in the top (684.1 to 840.9 ps, R25).
 
 ## Status
 
@@ -119,7 +119,9 @@ against the plan as corrected at RTL freeze, +0.0%; the original estimate
 was about 178,000, +14.0%). `make handoff` writes the hand-off views of both
 levels (section Building). The project's own checks ran on R59 with R54:
 scan shift passes through all 41 chains, the four-state run passes, and the
-cell count and SLVT share pass.
+cell count and SLVT share pass. On R69 the slice's RC table, stage margins,
+layout figures (utilization 91.5%) and scan shift through its 4 chains
+pass.
 
 Open, each with its figure in `signoff/pending`:
 
@@ -131,8 +133,8 @@ Open, each with its figure in `signoff/pending`:
   does not do at the top.
 - The top's levels check, which needs the slice's passing run on the GDS
   that the top reads (R69's, from R63 on).
-- The slice's insertion delay, 346.6 to 393.0 ps at its port registers at SS
-  (mean 365.1 ps, R66) against the plan's 250 ps, which the top's tree must
+- The slice's insertion delay, 368.1 to 407.5 ps at its port registers at SS
+  (mean 386.5 ps, R69; R66 365.1 ps) against the plan's 250 ps, which the top's tree must
   lead by and which costs the top's port paths OCV. Three attempts: gates
   held off the tree, which no tap reached in time (R48); ICGx4 gates, 21 ps
   earlier (R61, now the setting); a larger sink cluster, no further gain
