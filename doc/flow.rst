@@ -662,7 +662,16 @@ nothing to repair, round 2 writes its input unchanged.
 
 A level with ``eco_vt_only`` set (the top) changes threshold voltages only in
 round 1 as well, and leaves any route violations as they are, because its
-detailed route takes hours (R59, 13,408 s on 8 threads).
+detailed route takes hours (R59, 13,408 s on 8 threads; R63, 16,914 s on 10).
+
+A round that changes threshold voltages only keeps three rules, each from
+R69 or R63. Every signal wire is detached from its net during the repair and
+attached again after it, because a swap within the incremental global route
+destroys the wires of the swapped cell's nets. Hold cells are kept from the
+swap, which would otherwise take an HB4xp67 to a BUFx4 of another outline. A
+cell that the swap still takes to another outline becomes the twin of its
+original cell in the chosen threshold voltage. The round fails if a net has
+changed, and every round fails on a signal net left without a wire.
 
 The final stage reads ``5_eco2.odb`` and extracts it again, so the final
 reports give the slack after the ECO.
