@@ -13,16 +13,16 @@ Torgau-TMU interface specification, and the internal organisation in the
 Torgau-TMU specification. These notes give what the surrounding chip must
 provide and what the views contain.
 
-The block is not signed off and its final runs have not been made. Every
-figure below therefore comes from the latest routed runs, R22 for the slice
-and R25 for the top (built on the slice views of R22), and is marked with its
-run. The two levels are listed in the following table.
+The block is not signed off. The slice signs off on its own in run R69, and
+the top does not yet. Every figure below comes from the latest run that
+measured it, R69 for the slice and R25, R59 or R63 for the top, and is
+marked with its run. The two levels are listed in the following table.
 
 =============  ===============  =============  ===========  ===
 Level          Outline (um)     Signal layers  Supply pins  Run
 =============  ===============  =============  ===========  ===
 ``tmu_top``    497.34 x 331.56  M2 to M7       M9 straps    R25
-``tmu_slice``  103.68 x 159.84  M2 to M5       M5 straps    R22
+``tmu_slice``  103.68 x 159.84  M2 to M5       M5 straps    R69
 =============  ===============  =============  ===========  ===
 
 The top's long side runs from west to east (1.50:1, R25). M8 and M9 carry only
@@ -119,7 +119,7 @@ usable (section 11.2).
 =============  ===========  ==============  ==============  ==============  ===
 Level          Clock        SS (ps)         TT (ps)         FF (ps)         Run
 =============  ===========  ==============  ==============  ==============  ===
-``tmu_slice``  ``clk``      277.8 to 401.4  206.7 to 303.1  165.4 to 248.0  R22
+``tmu_slice``  ``clk``      302.9 to 393.6  217.3 to 294.1  169.4 to 240.0  R69
 ``tmu_top``    ``reg_clk``  86.1 to 103.4   63.5 to 74.4    50.8 to 59.0    R25
 ``tmu_top``    ``clk``      606.4 to 779.6                  346.7 to 478.4  R25
 =============  ===========  ==============  ==============  ==============  ===
@@ -271,15 +271,15 @@ in the following table.
 =====  =========  =========  =====  ===
 Level  Rail       Drop       Limit  Run
 =====  =========  =========  =====  ===
-slice  both       0.90%      1%     R22
-top    ``VDD``    2.42%      2%     R25
-top    ``VSS``    58.3%      2%     R25
+slice  ``VDD``    0.44%      1%     R69
+slice  ``VSS``    0.72%      1%     R69
+top    ``VDD``    1.14%      2%     R59
+top    ``VSS``    1.28%      2%     R59
 =====  =========  =========  =====  ===
 
-The ``VSS`` figure comes from the outer rows of the row channel, whose rails
-reached the grid only in the spine. The row channel's straps now stop short of
-the slices and reach those rails, but no routed top has been analysed with
-them.
+In R25 the ``VSS`` drop of the top was 58.3%, on the outer rows of the row
+channel, whose rails reached the grid only in the spine. The row channel's
+straps now stop short of the slices and reach those rails (R59).
 
 10 Test ports and scan chains
 =============================
@@ -305,7 +305,7 @@ no top flop on it.
 =====  ======  ===========  ===========================  =======================  ===
 Level  Chains  Clock        Bits                         Flops                    Run
 =====  ======  ===========  ===========================  =======================  ===
-slice  4       ``clk``      0 to 3                       1,364, 1,364, 1,364 and  R22
+slice  4       ``clk``      0 to 3                       1,364, 1,364, 1,364 and  R69
                                                          1,365 (chain 3 inverts)
 top    32      ``clk``      0 to 31, the slices' chains  as the slice
 top    4       ``clk``      32 to 35                     1,448 each               R25
