@@ -321,7 +321,23 @@ if {$setup_before < 0 || $hold_before < 0 || [llength $drc_nets] > 0
       }
     }
   }
-  repair_timing -setup -setup_margin 0 -repair_tns 100 -sequence vt_swap
+  # Pin swaps are left out too, since they move a net to another pin of the
+  # same cell and its wire then ends at the old pin (R63's top: 4 nets open
+  # at sign-off after 2 swaps).
+  if {$vt_only} {
+    set pin_nets [dict create]
+    foreach inst [$block getInsts] {
+      foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+          dict set pin_nets [$inst getName]/[[$iterm getMTerm] getName] [$net getName]
+        }
+      }
+    }
+    repair_timing -setup -setup_margin 0 -repair_tns 100 -sequence vt_swap -skip_pin_swap
+  } else {
+    repair_timing -setup -setup_margin 0 -repair_tns 100 -sequence vt_swap
+  }
   foreach inst $kept_delay_cells {
     $inst setDoNotTouch 0
   }
@@ -352,6 +368,14 @@ if {$setup_before < 0 || $hold_before < 0 || [llength $drc_nets] > 0
       incr twinned
     }
     puts "eco: $twinned cells of another outline put back to their own outline"
+
+    dict for {pin name} $pin_nets {
+      lassign [split $pin /] inst_name mterm_name
+      set iterm [[$block findInst $inst_name] findITerm $mterm_name]
+      if {$iterm eq "NULL" || [$iterm getNet] eq "NULL" || [[$iterm getNet] getName] ne $name} {
+        fail "pin $pin left net $name in a threshold-voltage round"
+      }
+    }
   }
 
   # Any setup left is repaired by sizing and pin swaps only, which keep the
