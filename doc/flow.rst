@@ -388,6 +388,44 @@ TAPCELL_WITH_FILLER, and ``fill_cells`` leaves out DECAPx2b. The RVT flops,
 scan flops, clock gates and clock buffers agree with the rule of the
 specification, section 3.3, that flops and clock buffers are RVT.
 
+2.6 Flow targets by run
+-----------------------
+
+The specification holds every layer's R and C within 5% of OpenRCX, in the
+median over routed nets longer than 20 um, and every stage's setup slack
+after its margin within 20 ps of sign-off on the final run. Each level's
+table was fitted on one run and measured by ``make rc-table`` on the final
+database of a later one. The ratios of the table's value to the extracted
+median are given in the following table.
+
+=====  ==================  ==================  ==================  ==================
+Layer  Slice C             Slice R             Top C               Top R
+=====  ==================  ==================  ==================  ==================
+M2     0.998               1.001               0.976               1.000
+M3     0.991               0.999               0.952               0.999
+M4     1.008               1.000               0.972               0.998
+M5     1.031               1.001               0.996               1.000
+M6     none                none                1.013               1.001
+M7     none                none                0.960               0.999
+=====  ==================  ==================  ==================  ==================
+
+The slice's table was fitted on R22 and is measured on R69, and the top's
+was fitted on R59 and is measured on R63. Both pass. The slice routes on M2
+to M5 only.
+
+The setup margins and their measured optimism against sign-off are given in
+the following table for the slice, from R69, whose sign-off setup slack is
++2.3 ps at SS. Optimism is the stage's slack less its margin, less
+sign-off's slack. The top's margins have not been measured since R25.
+
+============  ======  ===========  =========
+Stage         Margin  Stage slack  Optimism
+============  ======  ===========  =========
+placement     0 ps    +2.2 ps      -0.1 ps
+clock tree    0 ps    +3.3 ps      +1.0 ps
+global route  15 ps   -8.3 ps      -25.6 ps
+============  ======  ===========  =========
+
 3 Level settings
 ================
 
