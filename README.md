@@ -58,7 +58,7 @@ of R54). Both levels' recorded `signoff run` figures are in
 | Coverage, lines and branches | 90% | slice 100% and 98.4%, top 100% and 99.3% | 89be772 |
 | Mutants | 26 of 30, 14 of 20 | slice 27 and 18, top 29 and 19 | 89be772 |
 | Static IR drop | 1% slice, 2% top | both levels pass (R55: slice VSS 1.44%; R25: top VDD 2.42%, VSS 58.3%) | R69, R59 |
-| Layer RC table against OpenRCX | 5% | slice passes, every layer from M2 to M5 within 3.1%; top: R25's table missed 4 of 12 figures on R59, and the table is fitted again to R59, not yet measured on a run that used it | R69, R59 |
+| Layer RC table against OpenRCX | 5% | both levels pass: slice every layer from M2 to M5 within 3.1%, top every layer from M2 to M7 within 4.8% with the table fitted to R59 (R25's table had missed 4 of 12 figures on R59) | R69, R63 |
 | Stage margins | at most 20 ps optimistic | slice passes (placement -0.1 ps, tree 1.0 ps, global route -25.6 ps after its 15 ps margin); top 446 ps at placement, not measured since | R69, R25 |
 
 The port-register skew is sign-off's figure, the largest distance of a port
@@ -145,9 +145,7 @@ Open, each with its figure in `signoff/pending`:
   global route (R35) and were withdrawn.
 - Flat timing on R59 with R54: setup -173.5 ps at SS through a slice input's
   hold cell (752 ps), hold -11.75 ps at FF and 125.1 ps of skew between the
-  levels. The layer RC table at the top, refitted to R59, is not yet
-  measured on a run that used it, and the top's stage margins are not yet
-  measured on R63.
+  levels. The top's stage margins are not yet measured on R63.
 
 ## Release 1.0
 
