@@ -197,11 +197,38 @@ enable of a multicast clock gate, which the top keeps from the repairs. The
 hold miss at FF and the 343 slew pins need cells that a round without a
 route cannot add.
 
+R63's sign-off on R69's slice views and GDS ran at commit e057e18 with
+``--record``. Setup at SS read -13.1 ps at one endpoint (``mc_in_valid`` to
+the enable of a multicast clock gate), hold at FF -16.4 ps on 17 endpoints,
+all scan inputs between multicast stage registers, 273 pins over the slew
+limit (worst 0.423 ns), and port-register skew 78.4 ps at SS against
+45.5 ps. Its routing check found four nets open and two shorts on M1, at the
+inputs of two cells::
+
+    fail opens: 4 of 30903 signal nets open: _03564_ (_32971_/B on M1 at 226.503 119.475 um does not reach _35610_/A), net9142 (_32971_/A on M1 at 226.449 119.475 um does not reach _32728_/C), ...
+    fail shorts: 2 shorts: _03564_ to net9142 on M1 at 226.449 119.457 um, _20786_ to _20787_ on V1 at 251.145 229.459 um
+
+Round 1's setup repair had made 2 pin swaps, which move a net to another
+input of the same cell while its wire still ends at the old pin. A round
+that routes nothing now skips pin swaps and fails if any pin has left its
+net (commit 1c077d4). Run again at that commit on the same route, round 1
+put 6 cells back to their own outline and kept every pin on its net.
+
+Flat timing of R63's top (final stage SPEF) with R69's slice (sign-off SPEF)
+fails 24 of its items. Every boundary item passes, with boundary setup at
+SS +23.0 ps and boundary hold at FF +10.1 ps, where R59 with R54 read
+-173.5 and -11.1 ps. Skew between the levels is 99.3 ps at SS, against
+125.1 ps. The top's own setup at SS reads -47.0 ps on the final stage's
+SPEF, against -13.1 ps on sign-off's extraction, and its hold at FF
+-16.4 ps as at sign-off. The 8 drivers of the four open nets have no
+parasitics there, so the run is to be repeated on the database of commit
+1c077d4.
+
 4 Not run
 =========
 
-At this landing R63's second ECO round, final stage, GDS and sign-off on
-R69's slice views and GDS were running. Flat timing and the hand-off views
-were not run on R69 or R63, nor the layout figures on R63, and no
-``make signoff`` from a clean checkout was run. The hold cell on the term banks' write data that
+At this landing the sign-off of R63 at commit 1c077d4 was running. The
+hand-off views were not written from R69 or R63, the layout figures and the
+stage margins were not run on R63, and no ``make signoff`` from a clean
+checkout was run. The hold cell on the term banks' write data that
 R66's worst setup path carried was not moved.

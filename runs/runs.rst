@@ -105,6 +105,7 @@ R69  slice  79333aa  ECO round 1   r67     -2.3    -         +6.3    -         0
 R69  slice  050979b  final         r67     +2.3    0.0       +6.3    -         0        -
 R63  top    dbbdd9d  detail route  r67     -80.8   -         -16.4   0         0        -
 R69  slice  e2c3b58  sign-off      r67     +2.3    0.0       +6.3    -         0        4,235
+R63  top    e057e18  sign-off      r67     -13.1   -13       -16.4   -         10       4,147
 ===  =====  =======  ============  ======  ======  ========  ======  ========  =======  ==========
 
 The notes on single runs are listed below.
@@ -338,6 +339,22 @@ that it reached except for the two pending rows that the commit still
 held, which were then removed::
 
     SIGNOFF PASS tmu_slice: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+``signoff run signoff/tmu_top.toml`` ran whole on R63 at commit e057e18,
+with ``--record``, in about 70 minutes on 10 threads, with R69's slice
+views, GDS and passing sign-off run. Its verdict is SIGNOFF FAIL with 21
+checks passed. Routing, lvs and parasitics fail on 4 nets that the ECO's
+pin swaps opened, with 2 shorts on M1, which commit 1c077d4 corrects. The
+IR drop fails at VDD 2.43% and VSS 2.68% against 2%, in the first top run
+that counts each slice with its own run's power (351.0 mW in all, against
+23.3 mW in R59). Levels fails only on its pending row, since every item it
+judges passes. Slack (setup at SS -13.1 ps on one endpoint, hold at FF
+-16.4 ps on 17), clocks (port-register skew 78.4 ps) and electrical (273
+slew pins, worst 0.423 ns) stay open. Its DRC count is the routing check's
+10 rule violations on M1 (6 shorts and 4 of minimum area), all on those
+nets, and the drc check passes::
+
+    SIGNOFF FAIL tmu_top (not signed off): 21 passed; failed: routing, ir, lvs, parasitics, levels; open: slack, clocks, electrical; not applicable: frozen, antenna, rebuilt, faults, record
 
 3 RTL freeze
 ============

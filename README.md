@@ -17,7 +17,7 @@ flow on the ASAP7 kit at 1.1 GHz (909 ps) at SS.
 The routed slice (run R69): three term banks and the departing buffer above the
 four position banks, with the corridor between them, the two lane channels,
 and the port strip along the pin edge. M5 is closed over the pin side of each
-SRAM. The routed top (run R59) is in `runs/images/tmu_top_r59.png`.
+SRAM. The routed top (run R63) is in `runs/images/tmu_top_r63.png`.
 
 ## Targets and results
 
@@ -25,9 +25,9 @@ The block is **not signed off**. The slice gives SIGNOFF PASS on its own
 (R69), and the top does not. The table compares the specification's targets
 with the latest measured figures and names the run of each (`runs/runs.rst`).
 The slice's sign-off figures come from R69 (recorded at commit e2c3b58) and
-the top's from R59 (recorded at commit 534f5f9, with the slice views and GDS
-of R54). Both levels' recorded `signoff run` figures are in
-`runs/signoff.csv`. Flat figures come from R59's top with R54's slice.
+the top's from R63 (recorded at commit e057e18, with R69's slice views, GDS
+and sign-off run). Both levels' recorded `signoff run` figures are in
+`runs/signoff.csv`. Flat figures come from R63's top with R69's slice.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
@@ -39,25 +39,25 @@ of R54). Both levels' recorded `signoff run` figures are in
 | Core clock at SS, placed top | 909 ps, WNS at most 45 ps short | WNS +4.0 ps | R25 |
 | Core clock at SS, top after the clock tree | 909 ps | WNS +0.3 ps, hold at FF +5.2 ps | R50 |
 | Core clock at SS, top on routed estimates after repair | 909 ps, hold at FF | WNS -4.8 ps, TNS -24.1 ps, hold at FF +5.5 ps (R59: -67.2 ps, -7,751.9 ps and +6.9 ps) | R63 |
-| Core clock, routed top at sign-off | 909 ps, hold at FF | WNS -94.9 ps, output setup -124.8 ps, hold at FF -7.7 ps and -43.7 ps in shift mode, without ECO (R25: -442.2 ps and -123.5 ps) | R59 |
-| Core clock, flat across both levels | 909 ps, hold at FF | WNS -173.5 ps, hold at FF -11.75 ps, skew between levels 125.1 ps (R22 and R25: -495.2 ps, -178.5 ps, 306.8 ps) | R54, R59 |
+| Core clock, routed top at sign-off | 909 ps, hold at FF | WNS -13.1 ps on 1 endpoint, hold at FF -16.4 ps on 17, after a threshold-voltage ECO (R59: -94.9 ps and -7.7 ps; R25: -442.2 ps and -123.5 ps) | R63 |
+| Core clock, flat across both levels | 909 ps, hold at FF | boundary setup +23.0 ps at SS and hold +10.1 ps at FF, skew between levels 99.3 ps, top paths -47.0 ps and -16.4 ps on the final stage's SPEF, 4 nets without parasitics (R59 with R54: -173.5 ps, -11.75 ps, 125.1 ps) | R69, R63 |
 | Migration of 6,144 terms | at most 1,000 cycles | 911 cycles | bench, 4d31686 |
 | Position load, 1,024 writes | about 2,700 cycles | 2,736 cycles | bench, 4d31686 |
 | Cells in all, routed | about 178,000 | 273,376 standard cells without taps and fillers (slice 30,569, top 28,824) | R54, R59 |
 | SRAMs | 65 | 65 | R04 |
-| SLVT share per level | at most 35% | slice 1.7% (final stage), top 2.6% | R69, R59 |
+| SLVT share per level | at most 35% | slice 1.7%, top 2.0% (final stage) | R69, R63 |
 | Slice starting utilization | 52% | 51.3% of the row area | R16 |
 | Slice global route | no overflow | none, with M5 closed over 8 um of each SRAM's pin side | R43 |
 | Slice detailed route | no violation | none after the route stage (4,187 s on 5 threads) and the ECO's new route (4,046 s for the round); sign-off's routing, LVS and DRC checks pass | R69 |
 | Top global route | no overflow | none, before and after repair | R50 |
-| Top detailed route | no violation | none (route stage 13,408 s on 8 threads); sign-off's routing, LVS and DRC checks pass | R59 |
+| Top detailed route | no violation | none after the route stage (16,914 s on 10 threads); the ECO's pin swaps then opened 4 nets, which fail sign-off's routing and LVS checks, and DRC passes | R63 |
 | Channels between slices | at most 12 um | 11.95 um columns, 11.88 um rows | R25 |
 | Block aspect | 1.5:1 | 1.50:1 (497.34 x 331.56 um) | R25 |
-| Port-register skew | 5% of the period (45.5 ps) | slice passes, top 66.9 ps at SS (sign-off's clocks check; R25: 117.5 ps) | R69, R59 |
-| Clock pin slew at TT | 60 ps | both pass | R69, R59 |
+| Port-register skew | 5% of the period (45.5 ps) | slice passes, top 78.4 ps at SS (sign-off's clocks check; R59: 66.9 ps, R25: 117.5 ps) | R69, R63 |
+| Clock pin slew at TT | 60 ps | both pass | R69, R63 |
 | Coverage, lines and branches | 90% | slice 100% and 98.4%, top 100% and 99.3% | 89be772 |
 | Mutants | 26 of 30, 14 of 20 | slice 27 and 18, top 29 and 19 | 89be772 |
-| Static IR drop | 1% slice, 2% top | both levels pass (R55: slice VSS 1.44%; R25: top VDD 2.42%, VSS 58.3%) | R69, R59 |
+| Static IR drop | 1% slice, 2% top | slice passes (VDD 0.44%, VSS 0.72%); top VDD 2.43% and VSS 2.68%, with each slice's own power counted for the first time (R59 without it: 1.14% and 1.28%) | R69, R63 |
 | Layer RC table against OpenRCX | 5% | both levels pass: slice every layer from M2 to M5 within 3.1%, top every layer from M2 to M7 within 4.8% with the table fitted to R59 (R25's table had missed 4 of 12 figures on R59) | R69, R63 |
 | Stage margins | at most 20 ps optimistic | slice passes (placement -0.1 ps, tree 1.0 ps, global route -25.6 ps after its 15 ps margin); top 446 ps at placement, not measured since | R69, R25 |
 
@@ -74,16 +74,17 @@ sign-off's SS parasitics that spread is 39.3 ps in the slice (368.1 to
 ## Status
 
 The recorded sign-off runs are R69 (slice, recorded at commit e2c3b58) and
-R59 (top, recorded at commit 534f5f9). R69 gives **SIGNOFF PASS** for
+R63 (top, recorded at commit e057e18). R69 gives **SIGNOFF PASS** for
 `tmu_slice`: setup at SS +2.3 ps, hold at FF +6.3 ps, no pin over a slew
 or capacitance limit, and routing, LVS, DRC, clocks and the IR drop pass.
-R59, the top routed on R54's slice views without an ECO, gives SIGNOFF FAIL
-with 23 checks passed, routing, LVS and crossings among them, and stays
-open on slack (setup -94.9 ps, output setup -124.8 ps, hold -7.7 ps at FF
-and -43.7 ps in the shift mode), port-register skew (66.9 ps), electrical
-(2,283 slew pins, worst on the multicast's wire between its stages) and
-levels. The run records of this work are `runs/r63_margins_and_estimates.rst`
-and `runs/r67_eco_rounds_and_slew.rst`.
+R63, the top on R69's slice views, GDS and passing run, gives SIGNOFF FAIL
+with 21 checks passed, DRC, crossings and bench among them, and its levels
+check passes every item. Routing, LVS and parasitics fail on 4 nets that
+the ECO's pin swaps opened (corrected at commit 1c077d4, whose run was not
+finished at this landing). The IR drop fails (VDD 2.43%, VSS 2.68%), and
+slack (setup -13.1 ps, hold -16.4 ps at FF), port-register skew (78.4 ps)
+and electrical (273 slew pins) stay open. The run records of this work are
+`runs/r63_margins_and_estimates.rst` and `runs/r67_eco_rounds_and_slew.rst`.
 
 R69 is the slice on R66's clock tree with a 20% slew margin in the global
 route's repair, in both of its sessions. No pin was over the slew limit on
@@ -91,30 +92,27 @@ OpenRCX after the route, where R66 had 33. The ECO's first round repaired
 setup by threshold-voltage swaps and hold with 300 buffers, and routed every
 net again, cleanly. Its second round swaps threshold voltages only and routes
 nothing, because a new route for R67's 4 changed nets did not converge and a
-route of those nets alone stopped on a pin of an untouched flop (R68). Two
-faults of that round were found and fixed on R69: the resizer's swap took a
-hold cell to a buffer of another outline, and a swap within the incremental
-global route destroyed the swapped cells' wires, which sign-off's parasitics
-check caught.
+route of those nets alone stopped on a pin of an untouched flop (R68). The
+faults of such a round that R69 and R63 showed are fixed: the resizer's swap
+took cells to other outlines and swapped pins, and a swap within the
+incremental global route destroyed the swapped cells' wires.
 
-R63 is the top with signal wires estimated with the RC table's fitted mean
-in place of M6's values, the table fitted again to R59, the departure
-merge's shorter `dep_ready` path and a shift-mode exception at the reset
-synchronizers' first stages. Its global route read -4.8 ps and TNS
--24.1 ps, where R59's read -67.2 ps and -7,751.9 ps. Its detailed route
-ended without violation after 64 passes in 16,914 s on 10 threads, and
-OpenRCX then read setup -80.8 ps, hold -16.4 ps at FF and 484 slew pins.
-The top's ECO swaps threshold voltages only, since its route takes hours,
-and R63's final stage and sign-off on R69's slice views were running at
-this landing.
+R63 is the top with signal wires estimated with the RC table's fitted mean,
+the table fitted again to R59, the departure merge's shorter `dep_ready`
+path and a shift-mode exception at the reset synchronizers' first stages.
+Its global route read -4.8 ps where R59's read -67.2 ps, and its detailed
+route ended without violation in 16,914 s on 10 threads. OpenRCX then read
+setup -80.8 ps, hold -16.4 ps at FF and 484 slew pins. The top's ECO swaps
+threshold voltages only, since its route takes hours, and brought sign-off's
+setup to -13.1 ps and the slew pins to 273.
 
 Closed: the specification, the RTL of every unit with all 65 SRAMs, the
 self-checking testbench and its reference model (all runs passing under
 `signoff run` at both levels, with coverage and mutants), constraints for the
 func, capture and shift modes, the flow's stages from synthesis to GDS with
 the ECO in the chain (the final stage reads `5_eco2.odb`), and the slice's
-sign-off (R69). The top's routing, LVS, crossings and every item of its IR
-and DRC checks pass (R59). The size check passes (202,954 cells in all
+sign-off (R69). The top's crossings, DRC and levels pass (R63), and its
+routing and LVS passed on R59. The size check passes (202,954 cells in all
 against the plan as corrected at RTL freeze, +0.0%; the original estimate
 was about 178,000, +14.0%). `make handoff` writes the hand-off views of both
 levels (section Building). The project's own checks ran on R59 with R54:
@@ -125,14 +123,15 @@ pass.
 
 Open, each with its figure in `signoff/pending`:
 
-- Top timing, slew and skew at sign-off (R59). R63's estimates and route
-  are better, and its threshold-voltage ECO brought its setup from -80.8 ps
-  to -44.6 ps on the same wires (round 2's extraction), with hold at FF
-  -16.4 ps and 343 slew pins left, so the top will still fail there. A top
-  ECO with buffers and hold cells routes every net again, which the flow
-  does not do at the top.
-- The top's levels check, which needs the slice's passing run on the GDS
-  that the top reads (R69's, from R63 on).
+- Top timing, slew and skew at sign-off (R63): setup -13.1 ps at one
+  multicast gate enable, hold -16.4 ps at FF on 17 scan inputs of the
+  multicast stages, 273 slew pins and 78.4 ps of port-register skew. The
+  hold cells and buffers that these need come only with a top ECO that
+  routes every net again (about 4.7 hours), which the flow does not run.
+- The top's IR drop, 2.43% on VDD and 2.68% on VSS against 2%, now that each
+  slice counts with its own power (R63).
+- The top's routing, LVS and parasitics on R63, from the ECO's pin swaps,
+  corrected at commit 1c077d4 and not yet signed off there.
 - The slice's insertion delay, 368.1 to 407.5 ps at its port registers at SS
   (mean 386.5 ps, R69; R66 365.1 ps) against the plan's 250 ps, which the top's tree must
   lead by and which costs the top's port paths OCV. Three attempts: gates
@@ -143,9 +142,9 @@ Open, each with its figure in `signoff/pending`:
   on the term banks' write data that R66's worst setup path still carried.
   Chains stitched by clock gate removed 2,700 buffers but overflowed the
   global route (R35) and were withdrawn.
-- Flat timing on R59 with R54: setup -173.5 ps at SS through a slice input's
-  hold cell (752 ps), hold -11.75 ps at FF and 125.1 ps of skew between the
-  levels. The top's stage margins are not yet measured on R63.
+- Flat timing on R63 with R69: every boundary path passes, and the skew
+  between the levels is 99.3 ps at SS against 30 ps. The top's stage margins
+  are not yet measured on R63.
 
 ## Release 1.0
 
@@ -156,7 +155,7 @@ corrected from that run. No such run has been made: the slice takes about
 four hours to GDS with its ECO on 5 threads (R69) and the top about seven
 on 10 (R63), more than one working session, so the release run is to
 continue over two sessions from the saved stage databases. Until then the
-best routed databases are R69 for the slice, which signs off, and R59 for
+best routed databases are R69 for the slice, which signs off, and R63 for
 the top, whose figures this README gives, and the block is not signed off.
 Closed and open items are those of the Status section above.
 
