@@ -103,13 +103,14 @@ The findings and their fixes are listed in the following table.
 |      |                                              |          | slices are oriented in the top so that every pin     |                                | routing, LVS and DRC (R69),  |
 |      |                                              |          | edge faces the row channel.                          |                                | and so does the top (R59).   |
 +------+----------------------------------------------+----------+------------------------------------------------------+--------------------------------+------------------------------+
-| 10   | About 33 mA per slice on 35 M5 straps, fed   | medium   | The top's M8 straps cross the slices at a pitch of   | slice sign-off ir, top         | passed. The slice passes on  |
+| 10   | About 33 mA per slice on 35 M5 straps, fed   | medium   | The top's M8 straps cross the slices at a pitch of   | slice sign-off ir, top         | open. The slice passes on    |
 |      | only where the top's straps cross 50 um      |          | at most 20 um. The slice IR run is fed only at those | sign-off ir                    | both rails (R69, after 1.44% |
-|      | apart, drops about 7.4 mV (1.06%) along the  |          | crossing points on its M5 straps, so its limit of    |                                | on VSS in R55), and the top  |
-|      | straps. A slice run fed along every strap    |          | 1.0% includes the drop along the straps. The top run |                                | on both rails (R59).         |
-|      | sees under 0.2% and the top run sees only    |          | is fed on M9 at a 50 um bump pitch per rail, with a  |                                |                              |
-|      | abstract pins, so both pass at a true drop   |          | limit of 2.0%.                                       |                                |                              |
-|      | of about 3.1%.                               |          |                                                      |                                |                              |
+|      | apart, drops about 7.4 mV (1.06%) along the  |          | crossing points on its M5 straps, so its limit of    |                                | on VSS in R55). The top      |
+|      | straps. A slice run fed along every strap    |          | 1.0% includes the drop along the straps. The top run |                                | reads 2.43% on VDD and 2.68% |
+|      | sees under 0.2% and the top run sees only    |          | is fed on M9 at a 50 um bump pitch per rail, with a  |                                | on VSS (R63), the first top  |
+|      | abstract pins, so both pass at a true drop   |          | limit of 2.0%.                                       |                                | run that counts each slice   |
+|      | of about 3.1%.                               |          |                                                      |                                | with its own power; R59      |
+|      |                                              |          |                                                      |                                | passed without it.           |
 +------+----------------------------------------------+----------+------------------------------------------------------+--------------------------------+------------------------------+
 | 11   | A 12 um channel between slices leaves row    | medium   | A floorplan script places a tap cell at each end of  | ``signoff --early`` on the     | passed, largest tap distance |
 |      | segments of about 8 um that the tap script   |          | every row segment in a channel.                      | placed top (taps), top         | 12.42 um against 30 um (R25) |
@@ -168,27 +169,27 @@ the runs that have covered them so far (R29 and R30 are in the run table).
 +------+----------------------------------------------+----------+------------------------------------------------------+--------------------------------+------------------------------+
 | No.  | Failing case                                 | Severity | Fix                                                  | Covered by                     | Status                       |
 +======+==============================================+==========+======================================================+================================+==============================+
-| 18   | The slices sit flush with the west and east  | high     | A floorplan script places each multicast port buffer | largest pin-to-buffer wire of  | open. R59's worst setup path |
-|      | edges, so the multicast port buffers have no |          | beside its stage register in a column channel, stage | the multicast (layout          | at sign-off is not on an     |
-|      | free site near their pins. In the floorplan  |          | 1 in the west channel and stage 2 in the east one,   | figures), port slack on        | ``mc_*`` port but at         |
-|      | of run R25, for a pin at y = 80 um the       |          | with each register at the height of its bit's pin.   | ``mc_*`` at SS (sign-off), on  | ``dep_ready``, and the wire  |
-|      | nearest free site is in the row channel,     |          | Buffers and registers are fixed before global        | the top's next routed run      | between the stages breaks    |
-|      | which gives about 265 um of wire in place of |          | placement.                                           |                                | the slew limit (0.786 ns),   |
-|      | 110 um, and that length gave -442.2 ps at    |          |                                                      |                                | because placement estimated  |
-|      | ``mc_in_data[120]``. For 339 of the 513 bits |          |                                                      |                                | it on M6's values. R63       |
-|      | on each edge the row channel is nearer than  |          |                                                      |                                | estimates it with the        |
-|      | the column channel.                          |          |                                                      |                                | table's mean.                |
+| 18   | The slices sit flush with the west and east  | high     | A floorplan script places each multicast port buffer | largest pin-to-buffer wire of  | open. R63's worst setup path |
+|      | edges, so the multicast port buffers have no |          | beside its stage register in a column channel, stage | the multicast (layout          | at sign-off ends at a        |
+|      | free site near their pins. In the floorplan  |          | 1 in the west channel and stage 2 in the east one,   | figures), port slack on        | multicast gate's enable from |
+|      | of run R25, for a pin at y = 80 um the       |          | with each register at the height of its bit's pin.   | ``mc_*`` at SS (sign-off), on  | mc_in_valid (-13.1 ps), its  |
+|      | nearest free site is in the row channel,     |          | Buffers and registers are fixed before global        | the top's next routed run      | hold misses are scan inputs  |
+|      | which gives about 265 um of wire in place of |          | placement.                                           |                                | between the multicast stages |
+|      | 110 um, and that length gave -442.2 ps at    |          |                                                      |                                | (-16.4 ps at FF), and 273    |
+|      | ``mc_in_data[120]``. For 339 of the 513 bits |          |                                                      |                                | slew pins remain after a     |
+|      | on each edge the row channel is nearer than  |          |                                                      |                                | threshold-voltage ECO.       |
+|      | the column channel.                          |          |                                                      |                                |                              |
 +------+----------------------------------------------+----------+------------------------------------------------------+--------------------------------+------------------------------+
-| 19   | Each slice clock pin is driven earlier by    | medium   | The slice's own tree is kept near 250 ps at SS. Flat | slice insertion delay (layout  | open. The slice's ungated    |
-|      | the slice's insertion delay, which makes the | (high as | timing reads the boundary paths with the trees of    | figures), flat timing setup    | registers are clocked at     |
-|      | top's clock latency long. As found, output   | found)   | both levels.                                         | and hold across the boundary,  | about 400 ps (R61), after    |
+| 19   | Each slice clock pin is driven earlier by    | medium   | The slice's own tree is kept near 250 ps at SS. Flat | slice insertion delay (layout  | open. The slice's port       |
+|      | the slice's insertion delay, which makes the | (high as | timing reads the boundary paths with the trees of    | figures), flat timing setup    | registers are clocked at 368 |
+|      | top's clock latency long. As found, output   | found)   | both levels.                                         | and hold across the boundary,  | to 408 ps at SS (R69), after |
 |      | budgets were taken from the ideal edge, and  |          |                                                      | port slack at SS and FF        | three attempts (R48, R61,    |
-|      | with a slice insertion of 407 ps (run R22)   |          |                                                      | (sign-off)                     | R62). Flat timing reads      |
-|      | 1.05 times the top's latency would leave 42  |          |                                                      |                                | boundary setup -173.5 ps at  |
-|      | ps on the 410 ps outputs. Port budgets count |          |                                                      |                                | SS and 125.1 ps of skew      |
-|      | from the mean clock arrival at the           |          |                                                      |                                | between the levels (R54,     |
-|      | registers, so that case does not fail. What  |          |                                                      |                                | R59).                        |
-|      | remains is the 5% OCV on every picosecond of |          |                                                      |                                |                              |
+|      | with a slice insertion of 407 ps (run R22)   |          |                                                      | (sign-off)                     | R62). Flat timing of R63     |
+|      | 1.05 times the top's latency would leave 42  |          |                                                      |                                | with R69 passes every        |
+|      | ps on the 410 ps outputs. Port budgets count |          |                                                      |                                | boundary path (setup +23.0   |
+|      | from the mean clock arrival at the           |          |                                                      |                                | ps at SS, hold +10.1 ps at   |
+|      | registers, so that case does not fail. What  |          |                                                      |                                | FF), with 99.3 ps of skew    |
+|      | remains is the 5% OCV on every picosecond of |          |                                                      |                                | between the levels.          |
 |      | clock path that two registers do not share,  |          |                                                      |                                |                              |
 |      | about 20 ps at 400 ps.                       |          |                                                      |                                |                              |
 +------+----------------------------------------------+----------+------------------------------------------------------+--------------------------------+------------------------------+
