@@ -212,7 +212,14 @@ Round 1's setup repair had made 2 pin swaps, which move a net to another
 input of the same cell while its wire still ends at the old pin. A round
 that routes nothing now skips pin swaps and fails if any pin has left its
 net (commit 1c077d4). Run again at that commit on the same route, round 1
-put 6 cells back to their own outline and kept every pin on its net.
+put 6 cells back to their own outline and kept every pin on its net. On
+that database sign-off's routing, lvs and parasitics checks, run alone with
+``--only`` in a folder of their own, pass, and slack and electrical read
+as before (setup -13.1 ps, hold -16.4 ps at FF, 273 slew pins)::
+
+    PASS  parasitics   3 of 3 items passed, 342 s
+    PASS  lvs          7 of 7 items passed, 550 s
+    PASS  routing      6 of 6 items passed, 773 s
 
 Flat timing of R63's top (final stage SPEF) with R69's slice (sign-off SPEF)
 fails 24 of its items. Every boundary item passes, with boundary setup at
@@ -227,7 +234,8 @@ parasitics there, so the run is to be repeated on the database of commit
 4 Not run
 =========
 
-At this landing the sign-off of R63 at commit 1c077d4 was running. The
+At this landing the whole sign-off of R63 at commit 1c077d4 was running,
+after the checks above. The
 hand-off views were not written from R69 or R63, the layout figures and the
 stage margins were not run on R63, and no ``make signoff`` from a clean
 checkout was run. The hold cell on the term banks' write data that

@@ -80,8 +80,9 @@ or capacitance limit, and routing, LVS, DRC, clocks and the IR drop pass.
 R63, the top on R69's slice views, GDS and passing run, gives SIGNOFF FAIL
 with 21 checks passed, DRC, crossings and bench among them, and its levels
 check passes every item. Routing, LVS and parasitics fail on 4 nets that
-the ECO's pin swaps opened (corrected at commit 1c077d4, whose run was not
-finished at this landing). The IR drop fails (VDD 2.43%, VSS 2.68%), and
+the ECO's pin swaps opened. At commit 1c077d4, which corrects that, those
+three checks pass on R63 when run alone, and its whole run was not finished
+at this landing. The IR drop fails (VDD 2.43%, VSS 2.68%), and
 slack (setup -13.1 ps, hold -16.4 ps at FF), port-register skew (78.4 ps)
 and electrical (273 slew pins) stay open. The run records of this work are
 `runs/r63_margins_and_estimates.rst` and `runs/r67_eco_rounds_and_slew.rst`.
@@ -130,8 +131,9 @@ Open, each with its figure in `signoff/pending`:
   routes every net again (about 4.7 hours), which the flow does not run.
 - The top's IR drop, 2.43% on VDD and 2.68% on VSS against 2%, now that each
   slice counts with its own power (R63).
-- The top's routing, LVS and parasitics on R63, from the ECO's pin swaps,
-  corrected at commit 1c077d4 and not yet signed off there.
+- The top's routing, LVS and parasitics on R63's recorded run, from the
+  ECO's pin swaps. They pass at commit 1c077d4 when run alone, and its
+  recorded run is still to be made.
 - The slice's insertion delay, 368.1 to 407.5 ps at its port registers at SS
   (mean 386.5 ps, R69; R66 365.1 ps) against the plan's 250 ps, which the top's tree must
   lead by and which costs the top's port paths OCV. Three attempts: gates
