@@ -21,7 +21,58 @@ read_db $build_dir/$env(VIEW_SOURCE).odb
 # =============================================================================
 
 if {$view eq "lef"} {
-  write_abstract_lef -bloat_occupied_layers $view_dir/$top_module.lef
+  set lef_file $view_dir/$top_module.lef
+  write_abstract_lef -bloat_occupied_layers $lef_file
+
+  # Supply pins in sections
+  # The top's IR analysis draws a hardened block's current at the middle and
+  # the two ends of each supply pin shape. With whole M5 straps as pins, each
+  # strap's share entered near its middle through one via stack, and R63's
+  # layout read 2.43% of VDD drop and 2.68% of VSS drop. The same layout with
+  # the straps written in sections one strap pitch long read 1.19% and 0.95%
+  # (sections of 9.54 um gave the same). The slice draws its current all
+  # along its straps, so the pins are written in those sections, whose union
+  # is the strap.
+  set channel [open $lef_file]
+  set lines [split [read $channel] \n]
+  close $channel
+
+  set section [expr {round($strap_pitch * 1000)}]
+  set rect_pattern {^(\s*)RECT\s+(\S+)\s+(\S+)\s+(\S+)\s+(\S+)\s*;\s*$}
+  set pin ""
+  set layer ""
+  set sections 0
+  set output {}
+  foreach line $lines {
+    if {[regexp {^\s*PIN\s+(\S+)} $line -> name]} {
+      set pin $name
+    } elseif {[regexp {^\s*END\s+(\S+)\s*$} $line -> name] && $name eq $pin} {
+      set pin ""
+    } elseif {[regexp {^\s*LAYER\s+(\S+)} $line -> name]} {
+      set layer $name
+    }
+    if {$pin in [list $power_net $ground_net] && $layer eq $strap_layer
+        && [regexp $rect_pattern $line -> indent x_min y_min x_max y_max]} {
+      set low  [expr {round($y_min * 1000)}]
+      set high [expr {round($y_max * 1000)}]
+      if {$high - $low > $section} {
+        for {set y $low} {$y < $high} {incr y $section} {
+          set end [expr {min($y + $section, $high)}]
+          lappend output [format "%sRECT  %s %.3f %s %.3f ;" $indent $x_min [expr {$y / 1000.0}] $x_max [expr {$end / 1000.0}]]
+          incr sections
+        }
+        continue
+      }
+    }
+    lappend output $line
+  }
+  if {$sections == 0} {
+    fail "no $strap_layer supply pin in $lef_file to write in sections"
+  }
+  set channel [open $lef_file w]
+  puts -nonewline $channel [join $output \n]
+  close $channel
+  puts "views: supply pins written as $sections sections"
   exit
 }
 

@@ -105,6 +105,13 @@ set grt_setup_margin       0
 set hold_margin            10
 set grt_hold_margin        10
 
+# R63 ended with 273 data pins over the slew limit at SS (0.32 to 0.42 ns),
+# 250 of them on seven nets of 65 to 91 loads that placement repair gave a
+# BUFx10 or BUFx16f in the spine. The top now keeps the slice's slew margin
+# in both global-route sessions, which took R69's slice from 15 slew pins on
+# the new route to none.
+set grt_slew_margin        20
+
 # =============================================================================
 # Detailed route
 # =============================================================================
