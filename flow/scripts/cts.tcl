@@ -265,6 +265,7 @@ estimate_parasitics -placement
 
 set core_clock    clk
 set tap_tolerance 15.0
+set trunk_lead    75.0
 set tap_master    [[ord::get_db] findMaster $clock_root_buffer]
 
 proc pin_arrival {iterm} {
@@ -361,7 +362,7 @@ proc core_registers {} {
 
 # sinks to move: each with its pin, the delay behind it, the target and kind
 proc find_tap_sinks {mean_arrival gated} {
-  global block block_clock_pins tap_tolerance
+  global block block_clock_pins tap_tolerance trunk_roots trunk_gate_names trunk_lead
   set sinks {}
   foreach iterm $block_clock_pins {
     set behind [block_insertion [[$iterm getInst] getMaster]]
@@ -369,7 +370,7 @@ proc find_tap_sinks {mean_arrival gated} {
   }
   dict for {name arrivals} $gated {
     set gate [$block findInst $name]
-    if {[clock_source [$gate findITerm CLK]] ne "root"} {
+    if {$name in $trunk_gate_names || [clock_source [$gate findITerm CLK]] ne "root"} {
       continue
     }
     set registers [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
@@ -379,6 +380,19 @@ proc find_tap_sinks {mean_arrival gated} {
     set behind [expr {$registers - [pin_arrival [$gate findITerm CLK]]}]
     lappend sinks [list [$gate findITerm CLK] $behind [expr {$mean_arrival - $behind}] gate]
   }
+  dict for {root gate_names} $trunk_roots {
+    set arrivals {}
+    foreach name $gate_names {
+      if {![dict exists $gated $name]} {
+        fail "no registers behind the trunk gate $name"
+      }
+      lappend arrivals {*}[dict get $gated $name]
+    }
+    set input [[$block findInst $root] findITerm A]
+    set registers [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
+    set behind [expr {$registers - [pin_arrival $input]}]
+    lappend sinks [list $input $behind [expr {$mean_arrival - $behind - $trunk_lead}] trunk]
+  }
   return $sinks
 }
 
@@ -387,7 +401,8 @@ proc find_tap_nets {} {
   global block
   set nets {}
   foreach inst [$block getInsts] {
-    if {![is_clock_buffer $inst] || [string match clktap_* [$inst getName]]} {
+    if {![is_clock_buffer $inst] || [string match clktap_* [$inst getName]]
+        || [string match clktrunk_* [$inst getName]]} {
       continue
     }
     set output [$inst findITerm Y]
@@ -527,6 +542,91 @@ proc place_taps {sinks} {
   return $taps
 }
 
+# =============================================================================
+# Gate trunks
+# =============================================================================
+# Gates of one trunk are fed by a buffer tree of their own, split in halves
+# by height at each level, so that their arrivals match by the symmetry of
+# their positions. R63's 16 multicast gates had a tap each, reached the
+# tree 57 ps early to 43 ps late here, and drifted further on the routed
+# wires: adjacent bits of two groups missed hold on their scan path by
+# 16.4 ps at FF, and the port registers spread 78.4 ps at SS. A trunk's root
+# is tapped as one sink.
+
+set trunk_roots      [dict create]
+set trunk_gate_names {}
+set trunk_buffers    0
+
+proc pins_centre {iterms} {
+  set x 0.0
+  set y 0.0
+  foreach iterm $iterms {
+    lassign [$iterm getAvgXY] found pin_x pin_y
+    set x [expr {$x + $pin_x}]
+    set y [expr {$y + $pin_y}]
+  }
+  return [list [expr {int($x / [llength $iterms])}] [expr {int($y / [llength $iterms])}]]
+}
+
+# A buffer at the centre of its pins, driving them directly up to two, and
+# the two buffers of their lower and upper halves above that
+proc trunk_buffer {name pins} {
+  global block tap_master trunk_buffers
+  set buffer [odb::dbInst_create $block $tap_master clktrunk_${name}_$trunk_buffers]
+  set net [odb::dbNet_create $block clktrunk_net_${name}_$trunk_buffers]
+  incr trunk_buffers
+  $net setSigType CLOCK
+  [$buffer findITerm Y] connect $net
+  $buffer setLocation {*}[pins_centre $pins]
+  $buffer setPlacementStatus PLACED
+  if {[llength $pins] <= 2} {
+    foreach iterm $pins {
+      $iterm connect $net
+    }
+    return $buffer
+  }
+  set keyed {}
+  foreach iterm $pins {
+    lappend keyed [list [lindex [$iterm getAvgXY] 2] $iterm]
+  }
+  set sorted [lmap item [lsort -real -index 0 $keyed] {lindex $item 1}]
+  set half [expr {[llength $sorted] / 2}]
+  foreach part [list [lrange $sorted 0 [expr {$half - 1}]] [lrange $sorted $half end]] {
+    [[trunk_buffer $name $part] findITerm A] connect $net
+  }
+  return $buffer
+}
+
+if {[info exists clock_trunks]} {
+  foreach {name pattern} $clock_trunks {
+    set pins {}
+    foreach inst [$block getInsts] {
+      if {[string match ICG* [[$inst getMaster] getName]]
+          && [string match $pattern [string map {\\ {}} [$inst getName]]]} {
+        lappend pins [$inst findITerm CLK]
+        lappend trunk_gate_names [$inst getName]
+      }
+    }
+    if {[llength $pins] < 2} {
+      fail "clock trunk $name matches [llength $pins] gates"
+    }
+    set feed [[lindex $pins 0] getNet]
+    if {$feed eq "NULL"} {
+      fail "the gates of clock trunk $name have no clock"
+    }
+    foreach iterm $pins {
+      $iterm disconnect
+    }
+    set root [trunk_buffer $name $pins]
+    [$root findITerm A] connect $feed
+    dict set trunk_roots [$root getName] [lmap iterm $pins {[$iterm getInst] getName}]
+    puts "cts: clock trunk $name over [llength $pins] gates"
+  }
+  puts "cts: $trunk_buffers trunk buffers"
+  global_connect
+  estimate_parasitics -placement
+}
+
 lassign [core_registers] mean_arrival ungated_count gated
 set tap_sinks [find_tap_sinks $mean_arrival $gated]
 set tap_nets  [find_tap_nets]
@@ -593,6 +693,56 @@ if {[llength $block_late] > 0} {
   }
 }
 
+# A trunk's tap aims trunk_lead early, and buffers in series ahead of its
+# root then bring it to its target. In trials on R63's placement the taps
+# missed by up to 47 ps late when aimed at the target, and up to 53 ps late
+# of their aim when aimed 25 ps early.
+set trunk_delays 0
+foreach tap $taps {
+  lassign $tap sink
+  lassign $sink iterm behind target kind
+  if {$kind ne "trunk"} {
+    continue
+  }
+  set root [$iterm getInst]
+  set goal [expr {$target + $trunk_lead}]
+  set before [pin_arrival $iterm]
+  while {$before < $goal} {
+    set net [$iterm getNet]
+    set buffer [odb::dbInst_create $block $tap_master clktrunk_delay_$trunk_delays]
+    set delay_net [odb::dbNet_create $block clktrunk_delay_net_$trunk_delays]
+    $delay_net setSigType CLOCK
+    $iterm disconnect
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm Y] connect $delay_net
+    $iterm connect $delay_net
+    $buffer setLocation {*}[$root getLocation]
+    $buffer setPlacementStatus PLACED
+    incr trunk_delays
+    estimate_parasitics -placement
+    set after [pin_arrival $iterm]
+
+    # last buffer out again where its overshoot exceeds the shortfall before it
+    if {$after - $goal > $goal - $before} {
+      $iterm disconnect
+      $iterm connect $net
+      odb::dbInst_destroy $buffer
+      odb::dbNet_destroy $delay_net
+      incr trunk_delays -1
+      estimate_parasitics -placement
+      break
+    }
+    set before $after
+    if {$trunk_delays >= 40} {
+      fail "trunk delay not reached with $trunk_delays buffers"
+    }
+  }
+}
+if {$trunk_delays > 0} {
+  global_connect
+  puts "cts: $trunk_delays buffers ahead of the trunk roots"
+}
+
 estimate_parasitics -placement
 set report [open $report_dir/cts_taps.txt w]
 puts $report [format "%-60s %-6s %9s %9s %9s" sink kind behind_ps target_ps reached_ps]
@@ -600,6 +750,9 @@ foreach tap $taps {
   lassign $tap sink buffer entry
   lassign $sink iterm behind target kind
   set name "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+  if {$kind eq "trunk"} {
+    set target [expr {$target + $trunk_lead}]
+  }
   puts $report [format "%-60s %-6s %9.1f %9.1f %9.1f" $name $kind $behind $target [pin_arrival $iterm]]
 }
 puts $report [format "mean ungated register arrival %.1f ps" $mean_arrival]

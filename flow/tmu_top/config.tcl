@@ -100,6 +100,13 @@ set clock_wire_layer       M5
 set clock_root_buffer      BUFx12f_ASAP7_75t_R
 set clock_cluster_diameter 40
 set sram_clock_buffer      BUFx6f_ASAP7_75t_R
+
+# Gates that share one balanced buffer tree: a name and an instance pattern
+# each. Every multicast channel's gates form one trunk.
+set clock_trunks {
+  west u_mc_pipe.g_group*.u_gate_1.*
+  east u_mc_pipe.g_group*.u_gate_2.*
+}
 set cts_setup_margin       0
 set grt_setup_margin       0
 set hold_margin            10
