@@ -110,7 +110,16 @@ The findings and their fixes are listed in the following table.
 |      | sees under 0.2% and the top run sees only    |          | is fed on M9 at a 50 um bump pitch per rail, with a  |                                | on VSS (R63), the first top  |
 |      | abstract pins, so both pass at a true drop   |          | limit of 2.0%.                                       |                                | run that counts each slice   |
 |      | of about 3.1%.                               |          |                                                      |                                | with its own power; R59      |
-|      |                                              |          |                                                      |                                | passed without it.           |
+|      |                                              |          |                                                      |                                | passed without it. The       |
+|      |                                              |          |                                                      |                                | analysis drew each slice     |
+|      |                                              |          |                                                      |                                | strap's current at its       |
+|      |                                              |          |                                                      |                                | middle, and with the         |
+|      |                                              |          |                                                      |                                | abstract's supply pins in    |
+|      |                                              |          |                                                      |                                | sections (commit a2906fa)    |
+|      |                                              |          |                                                      |                                | the same layout gives 1.19%  |
+|      |                                              |          |                                                      |                                | and 0.95% in sign-off's IR   |
+|      |                                              |          |                                                      |                                | step, repeated. R70 is the   |
+|      |                                              |          |                                                      |                                | first top on that abstract.  |
 +------+----------------------------------------------+----------+------------------------------------------------------+--------------------------------+------------------------------+
 | 11   | A 12 um channel between slices leaves row    | medium   | A floorplan script places a tap cell at each end of  | ``signoff --early`` on the     | passed, largest tap distance |
 |      | segments of about 8 um that the tap script   |          | every row segment in a channel.                      | placed top (taps), top         | 12.42 um against 30 um (R25) |
@@ -174,11 +183,16 @@ the runs that have covered them so far (R29 and R30 are in the run table).
 |      | free site near their pins. In the floorplan  |          | 1 in the west channel and stage 2 in the east one,   | figures), port slack on        | multicast gate's enable from |
 |      | of run R25, for a pin at y = 80 um the       |          | with each register at the height of its bit's pin.   | ``mc_*`` at SS (sign-off), on  | mc_in_valid (-13.1 ps), its  |
 |      | nearest free site is in the row channel,     |          | Buffers and registers are fixed before global        | the top's next routed run      | hold misses are scan inputs  |
-|      | which gives about 265 um of wire in place of |          | placement.                                           |                                | between the multicast stages |
-|      | 110 um, and that length gave -442.2 ps at    |          |                                                      |                                | (-16.4 ps at FF), and 273    |
-|      | ``mc_in_data[120]``. For 339 of the 513 bits |          |                                                      |                                | slew pins remain after a     |
-|      | on each edge the row channel is nearer than  |          |                                                      |                                | threshold-voltage ECO.       |
-|      | the column channel.                          |          |                                                      |                                |                              |
+|      | which gives about 265 um of wire in place of |          | placement.                                           |                                | between multicast gate       |
+|      | 110 um, and that length gave -442.2 ps at    |          |                                                      |                                | groups (-16.4 ps at FF), and |
+|      | ``mc_in_data[120]``. For 339 of the 513 bits |          |                                                      |                                | 273 slew pins remain after a |
+|      | on each edge the row channel is nearer than  |          |                                                      |                                | threshold-voltage ECO. From  |
+|      | the column channel.                          |          |                                                      |                                | commit fcc80f2 each          |
+|      |                                              |          |                                                      |                                | channel's gates share one    |
+|      |                                              |          |                                                      |                                | clock trunk, and R70's       |
+|      |                                              |          |                                                      |                                | multicast registers spread   |
+|      |                                              |          |                                                      |                                | 17.7 ps at the tree stage    |
+|      |                                              |          |                                                      |                                | against R63's 91.5 ps.       |
 +------+----------------------------------------------+----------+------------------------------------------------------+--------------------------------+------------------------------+
 | 19   | Each slice clock pin is driven earlier by    | medium   | The slice's own tree is kept near 250 ps at SS. Flat | slice insertion delay (layout  | open. The slice's port       |
 |      | the slice's insertion delay, which makes the | (high as | timing reads the boundary paths with the trees of    | figures), flat timing setup    | registers are clocked at 368 |
@@ -188,8 +202,8 @@ the runs that have covered them so far (R29 and R30 are in the run table).
 |      | 1.05 times the top's latency would leave 42  |          |                                                      |                                | with R69 passes every        |
 |      | ps on the 410 ps outputs. Port budgets count |          |                                                      |                                | boundary path (setup +23.0   |
 |      | from the mean clock arrival at the           |          |                                                      |                                | ps at SS, hold +10.1 ps at   |
-|      | registers, so that case does not fail. What  |          |                                                      |                                | FF), with 99.3 ps of skew    |
-|      | remains is the 5% OCV on every picosecond of |          |                                                      |                                | between the levels.          |
+|      | registers, so that case does not fail. What  |          |                                                      |                                | FF), with 91.0 to 99.3 ps of |
+|      | remains is the 5% OCV on every picosecond of |          |                                                      |                                | skew between the levels.     |
 |      | clock path that two registers do not share,  |          |                                                      |                                |                              |
 |      | about 20 ps at 400 ps.                       |          |                                                      |                                |                              |
 +------+----------------------------------------------+----------+------------------------------------------------------+--------------------------------+------------------------------+

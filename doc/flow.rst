@@ -545,7 +545,7 @@ Setting               Slice                            Top
 ====================  ===============================  ===============================================
 ``grt_guard_layer``   M6                               none
 ``grt_adjustments``   M2 0.3, M3 0.2, M4 0.3, M5 0.2   M2 to M5 0.3, M6 0.0, M7 0.1
-``grt_slew_margin``   20                               none
+``grt_slew_margin``   20                               20
 ====================  ===============================  ===============================================
 
 The slew margin is in percent and applies to the design-rule repair in both
@@ -555,7 +555,9 @@ there, and 0.352 to 0.375 ns after the detailed route. Five more pins read up
 to 0.647 ns on the second session's new route, which no repair had seen, so
 with a margin the second session buffers the nets over the limit within an
 incremental route and reports their count as ``slew_violations_new_route``.
-The top keeps its repair without margin until a top run measures one.
+The top takes the same margin from commit a2906fa on, because 250 of R63's
+273 slew pins lay on seven spine nets of 65 to 91 loads that no repair had
+buffered.
 
 FastRoute halves a transition layer over every gcell that a macro obstructs on
 the layer below. At the top this is M6 over the slices, which keeps 4 of its 9
@@ -568,8 +570,8 @@ detailed route, because the detailed router refuses such a guide.
 3.5 Clock tree, repair and detailed route
 -----------------------------------------
 
-The clock tree and route settings are the same at both levels and are given in
-the following table.
+The clock tree and route settings are the same at both levels, except where
+the table names a level, and are given in the following table.
 
 ==========================  =======================  ==============================================
 Setting                     Value                    Use
@@ -578,6 +580,8 @@ Setting                     Value                    Use
 ``clock_root_buffer``       ``BUFx12f_ASAP7_75t_R``  root buffer of the tree
 ``clock_cluster_diameter``  40                       sink clustering diameter
 ``sram_clock_buffer``       ``BUFx6f_ASAP7_75t_R``   buffer at each SRAM clock pin
+``clock_gate_cell``         ``ICGx4_ASAP7_75t_R``    slice: gate cell that every clock gate takes
+``clock_trunks``            two trunks               top: gates that share a trunk (specification, section 10)
 ``route_iterations``        64                       last detailed route iteration, route and ECO
 ==========================  =======================  ==============================================
 

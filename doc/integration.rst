@@ -254,7 +254,9 @@ top    M9     straps, the block's supply pins              3.6         10.0     
 =====  =====  ===========================================  ==========  ==========  ======================================
 
 The top joins each slice's M5 pins by via stacks from every M8 strap of the
-same net that crosses them, held to two rows of cuts. The top's abstract also
+same net that crosses them, held to two rows of cuts. The slice's abstract
+lists each supply strap as sections 4.32 um long, because an IR analysis of
+the top draws a block's current at the middle and ends of each pin shape. The top's abstract also
 lists the ends of its M8 straps and of its M1 and M2 rails at the west and east
 die edges as supply-pin shapes. The chip's supply must reach the block on M9
 only.

@@ -1099,8 +1099,18 @@ SRAM's M4 supply stripes are joined to the M5 straps that cross it. The M5 to
 M8 stacks use a cut pitch of 0.078 um and the M8 to M9 vias 0.114 um, because
 pdngen's default arrays break the kit's V6 to V8 spacing.
 
-The IR analysis of the top draws each slice's current from the middle of its
-supply pins. With evenly spaced M8 straps, the M5 pin between that point and the
+The IR analysis of the top draws a hardened block's current at the middle and
+the two ends of each of its supply pin shapes. With the slice's M5 straps
+written as whole pins, each strap's share entered near its middle through one
+via stack, and the top's drop on the layout of run R63 was 2.43% (``VDD``) and
+2.68% (``VSS``), although the slice's own run already counts the drop along
+its straps from the crossing points. The slice's abstract therefore lists each
+supply strap as sections one strap pitch (4.32 um) long, whose union is the
+strap, so that the top draws the current along the whole strap. Run R63's
+sign-off IR step, repeated on the same layout with the sectioned abstract,
+gave 1.19% and 0.95%, and sections of 9.54 um gave the same.
+
+With evenly spaced M8 straps, the M5 pin between a pin's middle and the
 nearest via stack gave up to 13 mV. The pitch of the M8 pairs is therefore the
 distance between the two rows' pin midlines divided by an even number, with a
 target of 10 um. A pair then crosses each slice on that line, with each strap's
@@ -1168,6 +1178,19 @@ to 75 ps in the slice and 178 ps at a slice clock pin. The choice of net is
 corrected over up to four rounds of measurement, and every move is listed in
 ``build/flow/LEVEL/reports/cts_taps.txt``. On the tree of run R25 all 24 sinks
 came within 17 ps of their target.
+
+Gates whose registers must arrive together share a trunk, a buffer tree of
+their own (BUFx12f) that is split by height into halves at each level, so
+that its ends arrive together by the symmetry of the gates' positions. At the
+top each multicast channel's eight gates form one trunk. With a tap each, the
+16 gates of run R63 reached the tree 57 ps early to 43 ps late, the groups'
+mean register arrivals spread 89.1 ps at the tree stage, and adjacent bits of
+two groups of the second stage missed hold on their scan path by 16.4 ps at FF
+after routing. A trunk's root is tapped as one sink. Its tap aims 75 ps early,
+because taps to the column channels missed their aim by up to 53 ps late, and
+BUFx12f cells in series ahead of the root then bring it to its target. On the
+placement of run R63 the groups' mean arrivals then spread 21.4 ps, most of
+it between the two channels.
 
 A slice pin must be reached earlier than the mean by the slice's whole
 insertion delay (413.4 ps at SS in run R44). Where no tree net arrives that

@@ -106,6 +106,7 @@ R69  slice  050979b  final         r67     +2.3    0.0       +6.3    -         0
 R63  top    dbbdd9d  detail route  r67     -80.8   -         -16.4   0         0        -
 R69  slice  e2c3b58  sign-off      r67     +2.3    0.0       +6.3    -         0        4,235
 R63  top    e057e18  sign-off      r67     -13.1   -13       -16.4   -         10       4,147
+R63  top    e5d2313  sign-off      r70     -13.1   -13       -16.4   -         0        4,147
 ===  =====  =======  ============  ======  ======  ========  ======  ========  =======  ==========
 
 The notes on single runs are listed below.
@@ -355,6 +356,16 @@ slew pins, worst 0.423 ns) stay open. Its DRC count is the routing check's
 nets, and the drc check passes::
 
     SIGNOFF FAIL tmu_top (not signed off): 21 passed; failed: routing, ir, lvs, parasitics, levels; open: slack, clocks, electrical; not applicable: frozen, antenna, rebuilt, faults, record
+
+``signoff run signoff/tmu_top.toml`` ran whole again on R63 at commit
+e5d2313, with ``--record``, in 81 minutes on 8 threads, on the database
+whose ECO commit 1c077d4 had run again without pin swaps. Its verdict is
+SIGNOFF OPEN with 25 checks passed, routing, lvs, parasitics, drc and levels
+among them. Slack, clocks and electrical read as at commit e057e18, and the
+IR drop (VDD 2.43%, VSS 2.68%) stays open on its row. The recorded figures
+equal those of commit e057e18::
+
+    SIGNOFF OPEN tmu_top (not signed off): 25 passed; open: ir, slack, clocks, electrical; not applicable: frozen, antenna, rebuilt, faults, record
 
 3 RTL freeze
 ============

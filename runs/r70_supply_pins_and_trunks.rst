@@ -1,0 +1,122 @@
+===========================================================
+R63 analysis and R70: slice supply pins, clock trunks, slew
+===========================================================
+
+1 IR drop at the top with the slices' own power
+===============================================
+
+R63 was the first top run whose IR analysis drew each slice's power from the
+slice's own sign-off run (R69, 41.0 mW a slice). Both rails failed the top's
+2% share::
+
+    Total power      : 3.51e-01 W
+    Worstcase IR drop: 1.70e-02 V
+    Percentage drop  : 2.43 %
+
+Every slice showed about the same drop, and the current file of the run put
+each M5 strap's share on three points: the middle of the strap and its two
+ends. The slice's cells draw their current all along the strap, from every
+row, and the slice's own run already counts the drop along the strap from the
+points where the top's M8 straps cross it. The analysis draws a hardened
+block's current at the middle and ends of each pin shape, and the slice's
+abstract gave each strap as one shape.
+
+The sign-off IR step of R63 was repeated on the same layout with chosen
+layer and via resistances set to 0.01 ohm, to find where the drop builds up.
+The table lists the ``VDD`` drop of each case.
+
+==============================================  ==========
+Resistances changed                             ``VDD``
+==============================================  ==========
+none (as signed off)                            2.43%
+V4 to V8                                        1.31%
+V5 to V7 (the stacks from M5 to M8)             1.36%
+V8                                              2.38%
+M8 and M9 at a tenth of their value             2.10%
+M9 at a tenth of its value                      2.26%
+M5                                              0.88%
+M5 to M7                                        0.88%
+==============================================  ==========
+
+The drop sits in the M5 pins and the one via stack beside each strap's middle,
+where the whole strap's current entered. The abstract now lists each supply
+strap as sections one strap pitch long (4.32 um), whose union is the strap
+(commit a2906fa). The same step on the same layout, with only the slice's
+abstract changed, gave the figures in the following table.
+
+===========================  ==========  ==========
+Slice supply pins            ``VDD``     ``VSS``
+===========================  ==========  ==========
+whole straps (R63)           2.43%       2.68%
+sections of 9.54 um          1.19%       0.95%
+sections of 4.32 um          1.19%       0.95%
+===========================  ==========  ==========
+
+With sections the worst ``VDD`` point moves from the slices to the spine's
+clock root, where the eight delay buffers ahead of the register tree stand
+together (``clktap_22`` at 234.7, 139.1 um). These figures come from the
+repeated step, not from a sign-off run. The layout itself is unchanged, so
+the top's run R70 is the first to be signed off with the sectioned abstract.
+
+2 Multicast clock gates
+=======================
+
+R63's sign-off failed hold at FF on 17 scan paths between multicast stage
+registers, each between the last bit of one 64-bit group and the first bit of
+the next::
+
+    0.2887 ^ u_mc_pipe.data_2[127]_reg/CLK (SDFHx1_ASAP7_75t_R)
+    0.3239 v u_mc_pipe.data_2[128]_reg/SI (SDFHx1_ASAP7_75t_R)
+    0.3559 ^ u_mc_pipe.data_2[128]_reg/CLK (SDFHx1_ASAP7_75t_R)
+   -0.0164   slack (VIOLATED)
+
+Its port-register skew at SS was 78.4 ps against 45.5 ps, worst at
+``u_mc_pipe.data_2[360]_reg`` (537.1 ps against a mean of 615.5 ps). Each of the 16 multicast gates had a tap
+buffer of its own, at the driver of a tree net in the spine, and the two taps
+of the path above drove 27.9 and 36.4 fF out to their gates in the east
+column channel. At the tree stage the taps
+reached their gates 57 ps early to 43 ps late, and the groups' mean register
+arrivals spread 89.1 ps (648.9 to 738.0 ps at SS on placement estimates).
+
+The gates of each channel now share a trunk (commit fcc80f2): one buffer tree
+of their own, split in halves by height at each level, so that its eight ends
+arrive together by the symmetry of the gates' positions. The trunk's root is
+tapped as one sink. In trials on R63's placement, the east trunk's tap came
+47 ps late when aimed at its target, and 53 ps late of its aim when aimed
+25 ps early. A trunk's tap therefore aims 75 ps early, and BUFx12f cells in
+series ahead of the root bring it to its target. R70's trunks came 6.6 ps late
+(west) and 5.6 ps early (east) after 5 such cells. The table compares the
+tree stages of R63 and R70, at SS on placement estimates.
+
+=============================================  ==========  ==========
+Figure at the tree stage                        R63         R70
+=============================================  ==========  ==========
+multicast groups' mean arrival, spread          89.1 ps     15.6 ps
+multicast registers' arrival, spread            91.5 ps     17.7 ps
+hold buffers inserted                           1,144       3
+setup WNS                                       -24.1 ps    -0.9 ps
+hold WNS at FF                                  +9.5 ps     -4.9 ps
+=============================================  ==========  ==========
+
+Within a channel the eight groups came within 1.6 ps of each other, and what
+is left is the offset between the two channels. R63's hold repair at this
+stage spent 1,144 cells on multicast paths between the groups, R70's none.
+R70's hold misses at FF after the tree stage lie on ``pw_data`` inputs
+(``u_pw_path.in_data[52]_reg`` at -4.9 ps), whose registers arrive 53 ps
+after the SDC's reference register, and are left to the global route's
+repair.
+
+3 Slew
+======
+
+Of R63's 273 data pins over the slew limit at SS, 250 lie on seven nets of 65
+to 91 loads in the spine, each driven by a BUFx10 or BUFx16f from placement
+repair, at up to 0.423 ns. The top's global route now keeps the slice's 20%
+slew margin in both of its sessions (commit a2906fa), which took R69's slice
+from 15 slew pins on the new route to none.
+
+4 R70
+=====
+
+R70 (commit fcc80f2) runs the top from synthesis with all three changes, on
+R69's slice.

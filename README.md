@@ -25,7 +25,7 @@ The block is **not signed off**. The slice gives SIGNOFF PASS on its own
 (R69), and the top does not. The table compares the specification's targets
 with the latest measured figures and names the run of each (`runs/runs.rst`).
 The slice's sign-off figures come from R69 (recorded at commit e2c3b58) and
-the top's from R63 (recorded at commit e057e18, with R69's slice views, GDS
+the top's from R63 (recorded at commit e5d2313, with R69's slice views, GDS
 and sign-off run). Both levels' recorded `signoff run` figures are in
 `runs/signoff.csv`. Flat figures come from R63's top with R69's slice.
 
@@ -40,7 +40,7 @@ and sign-off run). Both levels' recorded `signoff run` figures are in
 | Core clock at SS, top after the clock tree | 909 ps | WNS +0.3 ps, hold at FF +5.2 ps | R50 |
 | Core clock at SS, top on routed estimates after repair | 909 ps, hold at FF | WNS -4.8 ps, TNS -24.1 ps, hold at FF +5.5 ps (R59: -67.2 ps, -7,751.9 ps and +6.9 ps) | R63 |
 | Core clock, routed top at sign-off | 909 ps, hold at FF | WNS -13.1 ps on 1 endpoint, hold at FF -16.4 ps on 17, after a threshold-voltage ECO (R59: -94.9 ps and -7.7 ps; R25: -442.2 ps and -123.5 ps) | R63 |
-| Core clock, flat across both levels | 909 ps, hold at FF | boundary setup +23.0 ps at SS and hold +10.1 ps at FF, skew between levels 99.3 ps, top paths -47.0 ps and -16.4 ps on the final stage's SPEF, 4 nets without parasitics (R59 with R54: -173.5 ps, -11.75 ps, 125.1 ps) | R69, R63 |
+| Core clock, flat across both levels | 909 ps, hold at FF | boundary setup +23.0 ps at SS and hold +10.1 ps at FF, skew between levels 91.0 to 99.3 ps against the project's 30 ps, top paths -47.0 ps at SS and -16.4 ps at FF, every driver annotated (R59 with R54: -173.5 ps, -11.75 ps, 125.1 ps) | R69, R63 |
 | Migration of 6,144 terms | at most 1,000 cycles | 911 cycles | bench, 4d31686 |
 | Position load, 1,024 writes | about 2,700 cycles | 2,736 cycles | bench, 4d31686 |
 | Cells in all, routed | about 178,000 | 273,376 standard cells without taps and fillers (slice 30,569, top 28,824) | R54, R59 |
@@ -50,16 +50,16 @@ and sign-off run). Both levels' recorded `signoff run` figures are in
 | Slice global route | no overflow | none, with M5 closed over 8 um of each SRAM's pin side | R43 |
 | Slice detailed route | no violation | none after the route stage (4,187 s on 5 threads) and the ECO's new route (4,046 s for the round); sign-off's routing, LVS and DRC checks pass | R69 |
 | Top global route | no overflow | none, before and after repair | R50 |
-| Top detailed route | no violation | none after the route stage (16,914 s on 10 threads); the ECO's pin swaps then opened 4 nets, which fail sign-off's routing and LVS checks, and DRC passes | R63 |
+| Top detailed route | no violation | none after the route stage (16,914 s on 10 threads) and the threshold-voltage ECO without pin swaps (commit 1c077d4); sign-off's routing, LVS and DRC checks pass | R63 |
 | Channels between slices | at most 12 um | 11.95 um columns, 11.88 um rows | R25 |
 | Block aspect | 1.5:1 | 1.50:1 (497.34 x 331.56 um) | R25 |
 | Port-register skew | 5% of the period (45.5 ps) | slice passes, top 78.4 ps at SS (sign-off's clocks check; R59: 66.9 ps, R25: 117.5 ps) | R69, R63 |
 | Clock pin slew at TT | 60 ps | both pass | R69, R63 |
 | Coverage, lines and branches | 90% | slice 100% and 98.4%, top 100% and 99.3% | 89be772 |
 | Mutants | 26 of 30, 14 of 20 | slice 27 and 18, top 29 and 19 | 89be772 |
-| Static IR drop | 1% slice, 2% top | slice passes (VDD 0.44%, VSS 0.72%); top VDD 2.43% and VSS 2.68%, with each slice's own power counted for the first time (R59 without it: 1.14% and 1.28%) | R69, R63 |
+| Static IR drop | 1% slice, 2% top | slice passes (VDD 0.44%, VSS 0.72%); top VDD 2.43% and VSS 2.68%, with each slice's own power counted for the first time (R59 without it: 1.14% and 1.28%); the same layout with the slice's supply pins in sections, as from commit a2906fa, 1.19% and 0.95% (sign-off's IR step repeated, not a sign-off run) | R69, R63 |
 | Layer RC table against OpenRCX | 5% | both levels pass: slice every layer from M2 to M5 within 3.1%, top every layer from M2 to M7 within 4.8% with the table fitted to R59 (R25's table had missed 4 of 12 figures on R59) | R69, R63 |
-| Stage margins | at most 20 ps optimistic | slice passes (placement -0.1 ps, tree 1.0 ps, global route -25.6 ps after its 15 ps margin); top 446 ps at placement, not measured since | R69, R25 |
+| Stage margins | at most 20 ps optimistic | both pass: slice placement -0.1 ps, tree 1.0 ps, global route -25.6 ps after its 15 ps margin (R69); top placement 16.5 ps, tree -11.0 ps, global route 8.3 ps, without margins (R63) | R69, R63 |
 
 The port-register skew is sign-off's figure, the largest distance of a port
 register's clock arrival from the mean arrival of the registers on port paths,
@@ -69,23 +69,26 @@ is reached from an input port, or whose output reaches an output port, through
 combinational cells alone, times its clock pin midway between the early and
 late arrival, and gives the spread from the earliest to the latest. On
 sign-off's SS parasitics that spread is 39.3 ps in the slice (368.1 to
-407.5 ps, R69) and 156.8 ps in the top (684.1 to 840.9 ps, R25).
+407.5 ps, R69) and 110.8 ps in the top (537.1 to 647.9 ps, R63).
 
 ## Status
 
 The recorded sign-off runs are R69 (slice, recorded at commit e2c3b58) and
-R63 (top, recorded at commit e057e18). R69 gives **SIGNOFF PASS** for
+R63 (top, recorded at commit e5d2313). R69 gives **SIGNOFF PASS** for
 `tmu_slice`: setup at SS +2.3 ps, hold at FF +6.3 ps, no pin over a slew
 or capacitance limit, and routing, LVS, DRC, clocks and the IR drop pass.
-R63, the top on R69's slice views, GDS and passing run, gives SIGNOFF FAIL
-with 21 checks passed, DRC, crossings and bench among them, and its levels
-check passes every item. Routing, LVS and parasitics fail on 4 nets that
-the ECO's pin swaps opened. At commit 1c077d4, which corrects that, those
-three checks pass on R63 when run alone, and its whole run was not finished
-at this landing. The IR drop fails (VDD 2.43%, VSS 2.68%), and
-slack (setup -13.1 ps, hold -16.4 ps at FF), port-register skew (78.4 ps)
-and electrical (273 slew pins) stay open. The run records of this work are
-`runs/r63_margins_and_estimates.rst` and `runs/r67_eco_rounds_and_slew.rst`.
+R63, the top on R69's slice views, GDS and passing run, gives SIGNOFF OPEN
+with 25 checks passed, routing, LVS, parasitics, DRC, crossings, bench and
+levels among them. The IR drop (VDD 2.43%, VSS 2.68%), slack (setup
+-13.1 ps, hold -16.4 ps at FF), port-register skew (78.4 ps) and electrical
+(273 slew pins) stay open on their rows.
+
+R70, the top at commit fcc80f2 on R69's slice, was started at this landing
+for those four items: the slice's abstract gives its supply pins in sections,
+each multicast channel's clock gates share one clock trunk, and the global
+route keeps a 20% slew margin. Its figures to the global route are in
+`runs/r70_supply_pins_and_trunks.rst`, and its route and sign-off were not
+finished at this landing.
 
 R69 is the slice on R66's clock tree with a 20% slew margin in the global
 route's repair, in both of its sessions. No pin was over the slew limit on
@@ -112,8 +115,8 @@ self-checking testbench and its reference model (all runs passing under
 `signoff run` at both levels, with coverage and mutants), constraints for the
 func, capture and shift modes, the flow's stages from synthesis to GDS with
 the ECO in the chain (the final stage reads `5_eco2.odb`), and the slice's
-sign-off (R69). The top's crossings, DRC and levels pass (R63), and its
-routing and LVS passed on R59. The size check passes (202,954 cells in all
+sign-off (R69). The top's crossings, routing, LVS, DRC and levels pass
+(R63), and so do its stage margins, RC table and layout figures. The size check passes (202,954 cells in all
 against the plan as corrected at RTL freeze, +0.0%; the original estimate
 was about 178,000, +14.0%). `make handoff` writes the hand-off views of both
 levels (section Building). The project's own checks ran on R59 with R54:
@@ -125,15 +128,15 @@ pass.
 Open, each with its figure in `signoff/pending`:
 
 - Top timing, slew and skew at sign-off (R63): setup -13.1 ps at one
-  multicast gate enable, hold -16.4 ps at FF on 17 scan inputs of the
-  multicast stages, 273 slew pins and 78.4 ps of port-register skew. The
-  hold cells and buffers that these need come only with a top ECO that
-  routes every net again (about 4.7 hours), which the flow does not run.
+  multicast gate enable, hold -16.4 ps at FF on 17 scan inputs between
+  multicast gate groups, 273 slew pins and 78.4 ps of port-register skew.
+  R63's ECO swaps threshold voltages only, since a top ECO that routes every
+  net again takes about 4.7 hours. R70 carries the clock trunks and the slew
+  margin that address these at their cause.
 - The top's IR drop, 2.43% on VDD and 2.68% on VSS against 2%, now that each
-  slice counts with its own power (R63).
-- The top's routing, LVS and parasitics on R63's recorded run, from the
-  ECO's pin swaps. They pass at commit 1c077d4 when run alone, and its
-  recorded run is still to be made.
+  slice counts with its own power (R63). Sign-off's IR step, repeated on the
+  same layout with the slice's supply pins in sections, gives 1.19% and
+  0.95%, and R70 is the first run built on that abstract.
 - The slice's insertion delay, 368.1 to 407.5 ps at its port registers at SS
   (mean 386.5 ps, R69; R66 365.1 ps) against the plan's 250 ps, which the top's tree must
   lead by and which costs the top's port paths OCV. Three attempts: gates
@@ -145,8 +148,9 @@ Open, each with its figure in `signoff/pending`:
   Chains stitched by clock gate removed 2,700 buffers but overflowed the
   global route (R35) and were withdrawn.
 - Flat timing on R63 with R69: every boundary path passes, and the skew
-  between the levels is 99.3 ps at SS against 30 ps. The top's stage margins
-  are not yet measured on R63.
+  between the levels is 91.0 to 99.3 ps against 30 ps. It includes the
+  slice's own spread of 90.7 ps between its earliest and latest registers
+  (302.9 to 393.6 ps at SS, R69).
 
 ## Release 1.0
 
