@@ -694,10 +694,22 @@ if {[llength $block_late] > 0} {
 }
 
 # A trunk's tap aims trunk_lead early, and buffers in series ahead of its
-# root then bring it to its target. In trials on R63's placement the taps
-# missed by up to 47 ps late when aimed at the target, and up to 53 ps late
-# of their aim when aimed 25 ps early.
+# root then bring the trunk's registers to the mean arrival of the ungated
+# registers. In trials on R63's placement the taps missed by up to 47 ps late
+# when aimed at the target, and up to 53 ps late of their aim when aimed
+# 25 ps early. Padded to the root's own target, R70's trunk registers came
+# 26 ps early, because the delay behind the root had been measured with the
+# root on the tree's slower net, so the padding is judged at the registers.
+proc trunk_registers {gated gate_names} {
+  set arrivals {}
+  foreach name $gate_names {
+    lappend arrivals {*}[dict get $gated $name]
+  }
+  return [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
+}
+
 set trunk_delays 0
+set trunk_lines {}
 foreach tap $taps {
   lassign $tap sink
   lassign $sink iterm behind target kind
@@ -705,8 +717,10 @@ foreach tap $taps {
     continue
   }
   set root [$iterm getInst]
-  set goal [expr {$target + $trunk_lead}]
-  set before [pin_arrival $iterm]
+  set gate_names [dict get $trunk_roots [$root getName]]
+  lassign [core_registers] goal ungated_count gated
+  set before [trunk_registers $gated $gate_names]
+  set start $before
   while {$before < $goal} {
     set net [$iterm getNet]
     set buffer [odb::dbInst_create $block $tap_master clktrunk_delay_$trunk_delays]
@@ -720,7 +734,8 @@ foreach tap $taps {
     $buffer setPlacementStatus PLACED
     incr trunk_delays
     estimate_parasitics -placement
-    set after [pin_arrival $iterm]
+    lassign [core_registers] goal ungated_count gated
+    set after [trunk_registers $gated $gate_names]
 
     # last buffer out again where its overshoot exceeds the shortfall before it
     if {$after - $goal > $goal - $before} {
@@ -737,6 +752,9 @@ foreach tap $taps {
       fail "trunk delay not reached with $trunk_delays buffers"
     }
   }
+  lassign [core_registers] goal ungated_count gated
+  lappend trunk_lines [format "trunk %s registers %.1f ps before padding, %.1f ps after, ungated mean %.1f ps" \
+    [$root getName] $start [trunk_registers $gated $gate_names] $goal]
 }
 if {$trunk_delays > 0} {
   global_connect
@@ -756,6 +774,9 @@ foreach tap $taps {
   puts $report [format "%-60s %-6s %9.1f %9.1f %9.1f" $name $kind $behind $target [pin_arrival $iterm]]
 }
 puts $report [format "mean ungated register arrival %.1f ps" $mean_arrival]
+foreach line $trunk_lines {
+  puts $report $line
+}
 close $report
 
 # =============================================================================
