@@ -275,9 +275,16 @@ Level  Rail       Drop       Limit  Run
 =====  =========  =========  =====  ===
 slice  ``VDD``    0.44%      1%     R69
 slice  ``VSS``    0.72%      1%     R69
-top    ``VDD``    1.14%      2%     R59
-top    ``VSS``    1.28%      2%     R59
+top    ``VDD``    2.43%      2%     R63
+top    ``VSS``    2.68%      2%     R63
 =====  =========  =========  =====  ===
+
+R63 is the first top run that counts each slice at the power of its own
+sign-off run (41.0 mW), where R59 (1.14% and 1.28%) had left it out. Its
+analysis drew each slice strap's current at the strap's middle and ends, and
+with the slice's supply pins in sections the same layout gives 1.19% and
+0.95% in sign-off's IR step, repeated outside a sign-off run. The first top on
+that abstract is R70.
 
 In R25 the ``VSS`` drop of the top was 58.3%, on the outer rows of the row
 channel, whose rails reached the grid only in the spine. The row channel's
@@ -374,14 +381,22 @@ place of its Liberty.
 ========================================  ===================  ==================  ========
 Analysis                                  Setup WNS at SS      Hold WNS at FF      Run
 ========================================  ===================  ==================  ========
-slice alone, sign-off                     -124.1 ps            -6.4 ps             R22
-top with the slice Liberty, sign-off      -442.2 ps            -123.5 ps           R25
-flat, both levels                         -495.2 ps            -178.5 ps           R22, R25
+slice alone, sign-off                     +2.3 ps              +6.3 ps             R69
+top with the slice Liberty, sign-off      -13.1 ps             -16.4 ps            R63
+flat, both levels                         -47.0 ps             -16.4 ps            R69, R63
 ========================================  ===================  ==================  ========
 
-Flat timing reads 53.0 ps more setup and 55.0 ps more hold violation than the
-top on the slice Liberty, and 306.8 ps of skew between the levels (R22, R25).
-This difference has not been broken down by path.
+The worst paths of the top and of flat timing are the same: setup from
+``mc_in_valid`` to the enable of the multicast gate
+``u_mc_pipe.g_group[7].u_gate_1``, and hold between the scan path of two
+multicast stage registers. Hold reads the same in both. Setup reads 33.9 ps
+worse in flat timing, whose port delays count from a reference register
+chosen in the flat design. This difference has not been traced further.
+Every path across the slice boundary passes in flat timing, by +23.0 ps of
+setup at SS and +10.1 ps of hold at FF, and the skew between the levels is
+91.0 to 99.3 ps (R69 with R63, ECO of commit 1c077d4). In R22 with R25, flat
+timing had read 53.0 ps more setup and 55.0 ps more hold violation than the
+top on the slice Liberty.
 
 The hand-off constraints are the level's SDC as read in each mode, written back
 by ``write_sdc``. Each port delay refers to the clock pin of one register

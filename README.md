@@ -203,6 +203,9 @@ a corner (SS, TT and FF, each from a session of its own), the netlist, the
 SPEF, and the SDC of the func, capture and shift modes. The kit has one set of
 extraction rules, so one SPEF serves every corner. The slice's LEF and
 Liberty are the views that the top reads. None of these files is committed.
+The target ran on R69's slice and R63's top at commit e5d2313 and wrote the
+20 files of the table below for the two levels (148 MB of GDS, 113 MB of
+SPEF).
 
 | File in `build/handoff/LEVEL/` | Content |
 |---|---|
