@@ -118,8 +118,9 @@ The findings and their fixes are listed in the following table.
 |      |                                              |          |                                                      |                                | sections (commit a2906fa)    |
 |      |                                              |          |                                                      |                                | the same layout gives 1.19%  |
 |      |                                              |          |                                                      |                                | and 0.95% in sign-off's IR   |
-|      |                                              |          |                                                      |                                | step, repeated. R70 is the   |
-|      |                                              |          |                                                      |                                | first top on that abstract.  |
+|      |                                              |          |                                                      |                                | step, repeated. R70 and R71  |
+|      |                                              |          |                                                      |                                | are the first tops on that   |
+|      |                                              |          |                                                      |                                | abstract.                    |
 +------+----------------------------------------------+----------+------------------------------------------------------+--------------------------------+------------------------------+
 | 11   | A 12 um channel between slices leaves row    | medium   | A floorplan script places a tap cell at each end of  | ``signoff --early`` on the     | passed, largest tap distance |
 |      | segments of about 8 um that the tap script   |          | every row segment in a channel.                      | placed top (taps), top         | 12.42 um against 30 um (R25) |
@@ -189,9 +190,9 @@ the runs that have covered them so far (R29 and R30 are in the run table).
 |      | on each edge the row channel is nearer than  |          |                                                      |                                | threshold-voltage ECO. From  |
 |      | the column channel.                          |          |                                                      |                                | commit fcc80f2 each          |
 |      |                                              |          |                                                      |                                | channel's gates share one    |
-|      |                                              |          |                                                      |                                | clock trunk, and R70's       |
+|      |                                              |          |                                                      |                                | clock trunk, and R71's       |
 |      |                                              |          |                                                      |                                | multicast registers spread   |
-|      |                                              |          |                                                      |                                | 17.7 ps at the tree stage    |
+|      |                                              |          |                                                      |                                | 18.0 ps at the tree stage    |
 |      |                                              |          |                                                      |                                | against R63's 91.5 ps.       |
 +------+----------------------------------------------+----------+------------------------------------------------------+--------------------------------+------------------------------+
 | 19   | Each slice clock pin is driven earlier by    | medium   | The slice's own tree is kept near 250 ps at SS. Flat | slice insertion delay (layout  | open. The slice's port       |

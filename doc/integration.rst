@@ -284,7 +284,7 @@ sign-off run (41.0 mW), where R59 (1.14% and 1.28%) had left it out. Its
 analysis drew each slice strap's current at the strap's middle and ends, and
 with the slice's supply pins in sections the same layout gives 1.19% and
 0.95% in sign-off's IR step, repeated outside a sign-off run. The first top on
-that abstract is R70.
+that abstract is R70, and R71 continues from its placement.
 
 In R25 the ``VSS`` drop of the top was 58.3%, on the outer rows of the row
 channel, whose rails reached the grid only in the spine. The row channel's

@@ -1,6 +1,6 @@
-===========================================================
-R63 analysis and R70: slice supply pins, clock trunks, slew
-===========================================================
+===================================================================
+R63 analysis, R70 and R71: slice supply pins, clock trunks, slew
+===================================================================
 
 1 IR drop at the top with the slices' own power
 ===============================================
@@ -84,27 +84,44 @@ arrive together by the symmetry of the gates' positions. The trunk's root is
 tapped as one sink. In trials on R63's placement, the east trunk's tap came
 47 ps late when aimed at its target, and 53 ps late of its aim when aimed
 25 ps early. A trunk's tap therefore aims 75 ps early, and BUFx12f cells in
-series ahead of the root bring it to its target. R70's trunks came 6.6 ps late
-(west) and 5.6 ps early (east) after 5 such cells. The table compares the
-tree stages of R63 and R70, at SS on placement estimates.
+series ahead of the root bring it to its target.
 
-=============================================  ==========  ==========
-Figure at the tree stage                        R63         R70
-=============================================  ==========  ==========
-multicast groups' mean arrival, spread          89.1 ps     15.6 ps
-multicast registers' arrival, spread            91.5 ps     17.7 ps
-hold buffers inserted                           1,144       3
-setup WNS                                       -24.1 ps    -0.9 ps
-hold WNS at FF                                  +9.5 ps     -4.9 ps
-=============================================  ==========  ==========
+R70 (commit fcc80f2) padded each trunk until its root reached the root's
+target. Its roots came within 6.6 ps of their targets, but the registers
+behind them came 26 ps before the ungated registers' mean (632 to 650 ps
+against 667 ps), because the delay behind each root had been measured with
+the root on the tree's own, slower net. R71 (commit c8744e2) pads each trunk
+until its registers reach the ungated registers' mean, on R70's placement,
+with 9 cells in series for the two trunks::
 
-Within a channel the eight groups came within 1.6 ps of each other, and what
-is left is the offset between the two channels. R63's hold repair at this
-stage spent 1,144 cells on multicast paths between the groups, R70's none.
-R70's hold misses at FF after the tree stage lie on ``pw_data`` inputs
+    trunk clktrunk_west_0 registers 579.2 ps before padding, 687.3 ps after, ungated mean 678.4 ps
+    trunk clktrunk_east_7 registers 589.0 ps before padding, 675.4 ps after, ungated mean 678.4 ps
+
+The table compares the tree stages, at SS on placement estimates.
+
+=============================================  ==========  ==========  ==========
+Figure at the tree stage                        R63         R70         R71
+=============================================  ==========  ==========  ==========
+multicast groups' mean arrival, spread          89.1 ps     15.6 ps     16.0 ps
+multicast registers' arrival, spread            91.5 ps     17.7 ps     18.0 ps
+multicast registers' arrival                    647.7 to    632.0 to    675.6 to
+                                                739.2 ps    649.7 ps    693.6 ps
+spine port registers' arrival                   -           655 to      655 to
+                                                            680 ps      680 ps
+hold buffers inserted                           1,144       3           4
+setup WNS                                       -24.1 ps    -0.9 ps     -0.9 ps
+hold WNS at FF                                  +9.5 ps     -4.9 ps     -4.9 ps
+=============================================  ==========  ==========  ==========
+
+Within a channel the eight groups came within 2 ps of each other, and what is
+left is the offset between the two channels. R63's hold repair at this stage
+spent 1,144 cells on multicast paths between the groups, R70 and R71 none.
+Their hold misses at FF after the tree stage lie on ``pw_data`` inputs
 (``u_pw_path.in_data[52]_reg`` at -4.9 ps), whose registers arrive 53 ps
 after the SDC's reference register, and are left to the global route's
-repair.
+repair. The spine's port registers (``pw``, ``arr`` and ``dep`` ports) lie
+at 655 to 680 ps in both runs, so R71's multicast registers sit among them
+where R70's sat below them.
 
 3 Slew
 ======
@@ -115,8 +132,23 @@ repair, at up to 0.423 ns. The top's global route now keeps the slice's 20%
 slew margin in both of its sessions (commit a2906fa), which took R69's slice
 from 15 slew pins on the new route to none.
 
-4 R70
-=====
+4 R70 and R71
+=============
 
-R70 (commit fcc80f2) runs the top from synthesis with all three changes, on
-R69's slice.
+R70 ran the top from synthesis at commit fcc80f2 with all three changes, on
+R69's slice, and stopped after its global route for R71's change to the
+trunks. R71 continues from R70's placement at commit c8744e2. The table gives
+their global routes.
+
+=============================================  ==========  ==========  ==========
+Global route, after repair                      R63         R70         R71
+=============================================  ==========  ==========  ==========
+overflow                                        0           0           -
+setup WNS at SS                                 -4.8 ps     -5.4 ps     -
+setup TNS at SS                                 -24.1 ps    -38.6 ps    -
+hold WNS at FF                                  +5.5 ps     -2.6 ps     -
+slew pins on the second session's new route     -           0           -
+=============================================  ==========  ==========  ==========
+
+R70's one hold miss at FF is a ``pw_data`` input, where the repair placed no
+cell (RSZ-0064).

@@ -107,6 +107,9 @@ R63  top    dbbdd9d  detail route  r67     -80.8   -         -16.4   0         0
 R69  slice  e2c3b58  sign-off      r67     +2.3    0.0       +6.3    -         0        4,235
 R63  top    e057e18  sign-off      r67     -13.1   -13       -16.4   -         10       4,147
 R63  top    e5d2313  sign-off      r70     -13.1   -13       -16.4   -         0        4,147
+R70  top    fcc80f2  clock tree    r70     -0.9    -1.0      -4.9    -         -        -
+R70  top    fcc80f2  global route  r70     -5.4    -39       -2.6    0         -        -
+R71  top    c8744e2  clock tree    r70     -0.9    -1.0      -4.9    -         -        -
 ===  =====  =======  ============  ======  ======  ========  ======  ========  =======  ==========
 
 The notes on single runs are listed below.
@@ -257,6 +260,9 @@ The notes on single runs are listed below.
   repair. The route ran again from R63's global route at commit dbbdd9d,
   whose route inputs equal those of commit 82ded33, and its ECO at commit
   e057e18.
+- R70 is the top built from synthesis at commit fcc80f2 on R69's slice, in a
+  build folder of its own, and was stopped after its global route. R71 is
+  R70's placement taken on from the tree stage at commit c8744e2.
 - R66's detail-route row gives OpenRCX slack read by its ECO stage before
   repair. Its route ran at commit 9261549 and its ECO, final and sign-off at
   commit d1143b6, whose flow files differ only in the ECO.

@@ -83,12 +83,13 @@ levels among them. The IR drop (VDD 2.43%, VSS 2.68%), slack (setup
 -13.1 ps, hold -16.4 ps at FF), port-register skew (78.4 ps) and electrical
 (273 slew pins) stay open on their rows.
 
-R70, the top at commit fcc80f2 on R69's slice, was started at this landing
-for those four items: the slice's abstract gives its supply pins in sections,
+R70 (commit fcc80f2) and R71 (commit c8744e2), tops on R69's slice, address
+those four items: the slice's abstract gives its supply pins in sections,
 each multicast channel's clock gates share one clock trunk, and the global
-route keeps a 20% slew margin. Its figures to the global route are in
-`runs/r70_supply_pins_and_trunks.rst`, and its route and sign-off were not
-finished at this landing.
+route keeps a 20% slew margin. R70 stopped after its global route for a
+change to the trunks' padding, and R71 continues from R70's placement. Their
+figures are in `runs/r70_supply_pins_and_trunks.rst`. R71's route and
+sign-off were not finished at this landing.
 
 R69 is the slice on R66's clock tree with a 20% slew margin in the global
 route's repair, in both of its sessions. No pin was over the slew limit on
@@ -131,12 +132,12 @@ Open, each with its figure in `signoff/pending`:
   multicast gate enable, hold -16.4 ps at FF on 17 scan inputs between
   multicast gate groups, 273 slew pins and 78.4 ps of port-register skew.
   R63's ECO swaps threshold voltages only, since a top ECO that routes every
-  net again takes about 4.7 hours. R70 carries the clock trunks and the slew
+  net again takes about 4.7 hours. R71 carries the clock trunks and the slew
   margin that address these at their cause.
 - The top's IR drop, 2.43% on VDD and 2.68% on VSS against 2%, now that each
   slice counts with its own power (R63). Sign-off's IR step, repeated on the
   same layout with the slice's supply pins in sections, gives 1.19% and
-  0.95%, and R70 is the first run built on that abstract.
+  0.95%, and R70 and R71 are the first runs built on that abstract.
 - The slice's insertion delay, 368.1 to 407.5 ps at its port registers at SS
   (mean 386.5 ps, R69; R66 365.1 ps) against the plan's 250 ps, which the top's tree must
   lead by and which costs the top's port paths OCV. Three attempts: gates
