@@ -143,12 +143,17 @@ their global routes.
 =============================================  ==========  ==========  ==========
 Global route, after repair                      R63         R70         R71
 =============================================  ==========  ==========  ==========
-overflow                                        0           0           -
-setup WNS at SS                                 -4.8 ps     -5.4 ps     -
-setup TNS at SS                                 -24.1 ps    -38.6 ps    -
-hold WNS at FF                                  +5.5 ps     -2.6 ps     -
-slew pins on the second session's new route     -           0           -
+overflow                                        0           0           0
+setup WNS at SS                                 -4.8 ps     -5.4 ps     -3.6 ps
+setup TNS at SS                                 -24.1 ps    -38.6 ps    -10.0 ps
+hold WNS at FF                                  +5.5 ps     -2.6 ps     +3.8 ps
+slew pins on the second session's new route     -           0           0
 =============================================  ==========  ==========  ==========
 
-R70's one hold miss at FF is a ``pw_data`` input, where the repair placed no
-cell (RSZ-0064).
+R70's one hold miss at FF is a ``pw_data`` input. The global route's hold
+repair placed no cell at either run and ended with RSZ-0064, as R63's had.
+Run alone on R70's global route, the same repair lifted those inputs from
+-2.6 ps to +2.1 ps with 3 hold cells and stopped short of its 10 ps margin
+with the same warning, so the ``pw_data`` inputs reach the route with less
+hold margin than the other paths. R71 went on to its detailed route on 14
+threads.

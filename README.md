@@ -87,9 +87,12 @@ R70 (commit fcc80f2) and R71 (commit c8744e2), tops on R69's slice, address
 those four items: the slice's abstract gives its supply pins in sections,
 each multicast channel's clock gates share one clock trunk, and the global
 route keeps a 20% slew margin. R70 stopped after its global route for a
-change to the trunks' padding, and R71 continues from R70's placement. Their
-figures are in `runs/r70_supply_pins_and_trunks.rst`. R71's route and
-sign-off were not finished at this landing.
+change to the trunks' padding, and R71 continues from R70's placement. R71's
+global route reads setup -3.6 ps (TNS -10.0 ps), hold +3.8 ps at FF, no
+overflow and no slew pin on its new route (R63: -4.8 ps, -24.1 ps and
++5.5 ps). Their figures are in `runs/r70_supply_pins_and_trunks.rst`. R71's
+detailed route was running at this landing, and its sign-off is still to be
+made.
 
 R69 is the slice on R66's clock tree with a 20% slew margin in the global
 route's repair, in both of its sessions. No pin was over the slew limit on
