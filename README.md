@@ -120,9 +120,9 @@ self-checking testbench and its reference model (all runs passing under
 func, capture and shift modes, the flow's stages from synthesis to GDS with
 the ECO in the chain (the final stage reads `5_eco2.odb`), and the slice's
 sign-off (R69). The top's crossings, routing, LVS, DRC and levels pass
-(R63), and so do its stage margins, RC table and layout figures. The size check passes (202,954 cells in all
-against the plan as corrected at RTL freeze, +0.0%; the original estimate
-was about 178,000, +14.0%). `make handoff` writes the hand-off views of both
+(R63), and so do its stage margins, RC table and layout figures. The size
+check passes (202,954 cells in all against the plan as corrected at RTL
+freeze, +0.0%; the original estimate was about 178,000, +14.0%). `make handoff` writes the hand-off views of both
 levels (section Building). The project's own checks ran on R59 with R54:
 scan shift passes through all 41 chains, the four-state run passes, and the
 cell count and SLVT share pass. On R69 the slice's RC table, stage margins,
@@ -136,7 +136,9 @@ Open, each with its figure in `signoff/pending`:
   multicast gate groups, 273 slew pins and 78.4 ps of port-register skew.
   R63's ECO swaps threshold voltages only, since a top ECO that routes every
   net again takes about 4.7 hours. R71 carries the clock trunks and the slew
-  margin that address these at their cause.
+  margin that address these at their cause. Its hold repair stops short of
+  its 10 ps margin on the `pw_data` inputs (RSZ-0064, +3.8 ps at FF on the
+  global route), which the route may turn into a miss.
 - The top's IR drop, 2.43% on VDD and 2.68% on VSS against 2%, now that each
   slice counts with its own power (R63). Sign-off's IR step, repeated on the
   same layout with the slice's supply pins in sections, gives 1.19% and
