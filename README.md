@@ -43,9 +43,9 @@ and sign-off run). Both levels' recorded `signoff run` figures are in
 | Core clock, flat across both levels | 909 ps, hold at FF | boundary setup +23.0 ps at SS and hold +10.1 ps at FF, skew between levels 91.0 to 99.3 ps against the project's 30 ps, top paths -47.0 ps at SS and -16.4 ps at FF, every driver annotated (R59 with R54: -173.5 ps, -11.75 ps, 125.1 ps) | R69, R63 |
 | Migration of 6,144 terms | at most 1,000 cycles | 911 cycles | bench, 4d31686 |
 | Position load, 1,024 writes | about 2,700 cycles | 2,736 cycles | bench, 4d31686 |
-| Cells in all, routed | about 178,000 | 273,376 standard cells without taps and fillers (slice 30,569, top 28,824) | R54, R59 |
+| Cells in all, routed | about 178,000 | 269,462 standard cells without taps and fillers (slice 29,976, top 29,654); the growth over synthesis is led by hold cells in the slice (+3,576) and repair buffers in the top (+2,995) | R69, R63 |
 | SRAMs | 65 | 65 | R04 |
-| SLVT share per level | at most 35% | slice 1.7%, top 2.0% (final stage) | R69, R63 |
+| SLVT share per level | at most 35% | slice 1.7%, top 1.8% (routed databases) | R69, R63 |
 | Slice starting utilization | 52% | 51.3% of the row area | R16 |
 | Slice global route | no overflow | none, with M5 closed over 8 um of each SRAM's pin side | R43 |
 | Slice detailed route | no violation | none after the route stage (4,187 s on 5 threads) and the ECO's new route (4,046 s for the round); sign-off's routing, LVS and DRC checks pass | R69 |
