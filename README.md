@@ -123,11 +123,13 @@ sign-off (R69). The top's crossings, routing, LVS, DRC and levels pass
 (R63), and so do its stage margins, RC table and layout figures. The size
 check passes (202,954 cells in all against the plan as corrected at RTL
 freeze, +0.0%; the original estimate was about 178,000, +14.0%). `make handoff` writes the hand-off views of both
-levels (section Building). The project's own checks ran on R59 with R54:
-scan shift passes through all 41 chains, the four-state run passes, and the
-cell count and SLVT share pass. On R69 the slice's RC table, stage margins,
-layout figures (utilization 91.5%) and scan shift through its 4 chains
-pass.
+levels (section Building). The project's own checks on R63 with R69 pass:
+scan shift through the top's 37 chains (its 5 own chains with 5,863 scan
+flops, and the slices' chains through their pins), the four-state run of the
+top's netlist with the slice netlists, the cell count and SLVT share, and the
+top's stage margins, RC table and layout figures. On R69 the slice's RC
+table, stage margins, layout figures (utilization 91.5%) and scan shift
+through its 4 chains pass. Flat timing fails (Open, below).
 
 Open, each with its figure in `signoff/pending`:
 
