@@ -1183,14 +1183,17 @@ Gates whose registers must arrive together share a trunk, a buffer tree of
 their own (BUFx12f) that is split by height into halves at each level, so
 that its ends arrive together by the symmetry of the gates' positions. At the
 top each multicast channel's eight gates form one trunk. With a tap each, the
-16 gates of run R63 reached the tree 57 ps early to 43 ps late, the groups'
-mean register arrivals spread 89.1 ps at the tree stage, and adjacent bits of
-two groups of the second stage missed hold on their scan path by 16.4 ps at FF
-after routing. A trunk's root is tapped as one sink. Its tap aims 75 ps early,
-because taps to the column channels missed their aim by up to 53 ps late, and
-BUFx12f cells in series ahead of the root then bring it to its target. On the
-placement of run R63 the groups' mean arrivals then spread 21.4 ps, most of
-it between the two channels.
+16 gates of run R63 reached the tree 57 ps early to 43 ps late, the
+multicast registers' arrivals spread 91.5 ps at the tree stage, and adjacent
+bits of two groups of the second stage missed hold on their scan path by
+16.4 ps at FF after routing. A trunk's root is tapped as one sink. Its tap
+aims 75 ps early, because taps to the column channels missed their aim by up
+to 53 ps late, and BUFx12f cells in series ahead of the root then bring the
+trunk's registers to the mean arrival of the ungated registers. Judged at the
+root instead, the registers came 26 ps early (run R70). In run R71 the
+multicast registers arrived at 675.6 to 693.6 ps at SS, among the spine's
+port registers (655 to 680 ps), with the eight groups of each channel within
+2 ps of each other.
 
 A slice pin must be reached earlier than the mean by the slice's whole
 insertion delay (413.4 ps at SS in run R44). Where no tree net arrives that
