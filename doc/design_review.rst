@@ -20,7 +20,7 @@ other entries are flow or sign-off runs. A row whose covering test or run has
 not yet been run is marked planned, and one whose run still fails is marked
 open.
 
-The statuses are those of the runs in the run table up to R69. A bench row is
+The statuses are those of the runs in the run table up to R71. A bench row is
 passed when its test passes in the bench check of both recorded sign-off runs,
 on the slice of run R22 and on the top of run R25, and its status names those
 two runs.
