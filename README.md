@@ -122,8 +122,9 @@ the ECO in the chain (the final stage reads `5_eco2.odb`), and the slice's
 sign-off (R69). The top's crossings, routing, LVS, DRC and levels pass
 (R63), and so do its stage margins, RC table and layout figures. The size
 check passes (202,954 cells in all against the plan as corrected at RTL
-freeze, +0.0%; the original estimate was about 178,000, +14.0%). `make handoff` writes the hand-off views of both
-levels (section Building). The project's own checks on R63 with R69 pass:
+freeze, +0.0%; the original estimate was about 178,000, +14.0%). `make
+handoff` writes the hand-off views of both levels (section Building). The
+project's own checks on R63 with R69 pass:
 scan shift through the top's 37 chains (its 5 own chains with 5,863 scan
 flops, and the slices' chains through their pins), the four-state run of the
 top's netlist with the slice netlists, the cell count and SLVT share, and the
