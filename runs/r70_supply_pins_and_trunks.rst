@@ -156,4 +156,5 @@ Run alone on R70's global route, the same repair lifted those inputs from
 -2.6 ps to +2.1 ps with 3 hold cells and stopped short of its 10 ps margin
 with the same warning, so the ``pw_data`` inputs reach the route with less
 hold margin than the other paths. R71 went on to its detailed route on 14
-threads.
+threads, which ended without violation after 9,865 s (R63: 16,914 s on 10
+threads). Its ECO, final stage and sign-off had not run at this record.

@@ -111,6 +111,7 @@ R70  top    fcc80f2  clock tree    r70     -0.9    -1.0      -4.9    -         -
 R70  top    fcc80f2  global route  r70     -5.4    -39       -2.6    0         -        -
 R71  top    c8744e2  clock tree    r70     -0.9    -1.0      -4.9    -         -        -
 R71  top    c8744e2  global route  r70     -3.6    -10       +3.8    0         -        -
+R71  top    c8744e2  detail route  r70     -       -         -       0         0        -
 ===  =====  =======  ============  ======  ======  ========  ======  ========  =======  ==========
 
 The notes on single runs are listed below.

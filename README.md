@@ -90,9 +90,9 @@ route keeps a 20% slew margin. R70 stopped after its global route for a
 change to the trunks' padding, and R71 continues from R70's placement. R71's
 global route reads setup -3.6 ps (TNS -10.0 ps), hold +3.8 ps at FF, no
 overflow and no slew pin on its new route (R63: -4.8 ps, -24.1 ps and
-+5.5 ps). Their figures are in `runs/r70_supply_pins_and_trunks.rst`. R71's
-detailed route was running at this landing, and its sign-off is still to be
-made.
++5.5 ps). Its detailed route ended without violation in 9,865 s on 14
+threads. Their figures are in `runs/r70_supply_pins_and_trunks.rst`. R71's
+ECO was running at this landing, and its sign-off is still to be made.
 
 R69 is the slice on R66's clock tree with a 20% slew margin in the global
 route's repair, in both of its sessions. No pin was over the slew limit on
