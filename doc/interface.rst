@@ -170,13 +170,15 @@ unit enters the arrive phase. ``done`` stays high until the next accepted
 A ``start`` pulse in the arrive phase begins a new scan on the same positions,
 and so does one sampled at the edge after which ``done`` is high. A ``start``
 pulse in the migrate or drain phase, or during the clear, is ignored and sets
-``ERROR.start_ignored``. One sampled at the edge at which the drain or the
-clear ends is taken in the load phase.
+``ERROR.start_ignored``. One sampled at the edge at which the load phase
+begins (at the end of the drain, or of the clear after an epoch wrap) is taken
+in the load phase.
 
 The first position write offered in the arrive phase begins the next step. Edge
-P is the first rising edge of ``clk`` that samples its ``pw_valid`` high.
-Because ``pw_valid`` and ``arr_ready`` are both registered, arrivals can still
-be accepted at edges P and P+1. The unit enters the drain phase, holds
+P is the first rising edge of ``clk`` that samples its ``pw_valid`` high, or
+edge D, the edge after which ``done`` is high, if ``pw_valid`` is already high
+then. Because ``pw_valid`` and ``arr_ready`` are both registered, arrivals can
+still be accepted at edges P and P+1. The unit enters the drain phase, holds
 ``pw_ready`` and ``arr_ready`` low until every arrival already accepted has
 finished its lookups and been written into a term bank, and then advances the
 epoch. When the epoch was 1,023, it becomes 1 and the hash table is cleared
@@ -184,9 +186,10 @@ first (clear phase). The unit then enters the load phase and accepts the write,
 except in the case below. No arrival is accepted at the edge at which that
 write is accepted.
 
-A ``start`` sampled at the edge at which a step's drain or clear ends is taken
-before the step's first write has been accepted. It begins a scan at once on
-the previous positions. The write waits for the next arrive phase and begins
+A ``start`` sampled at the edge at which a step's load phase begins (at the
+end of the drain, or of the clear after an epoch wrap) is taken before the
+step's first write has been accepted. It begins a scan at once on the
+previous positions. The write waits for the next arrive phase and begins
 another step, so the epoch advances again. Arrivals taken during that scan are
 dropped, because the table holds no entry of the new epoch.
 
@@ -276,7 +279,7 @@ arrival write against a pop on a term bank          both served, order free. A t
 two lanes reading one position bank                 one lane waits a cycle. The arbiter serves as many lanes as it can each cycle
 ``start`` while the scan runs                       ignored, ``ERROR.start_ignored`` set. Sampled at the edge after which ``done`` is high, it begins a new scan
 ``start`` in the load phase with inserts pending    held until the inserts are written
-``start`` at the edge ending a drain or clear       the scan begins at once, the step's first write waits and begins another step (section 3.1)
+``start`` at the edge that begins the load phase    the scan begins at once, the step's first write waits and begins another step (section 3.1)
 ``start`` and ``pw_valid`` together in arrive       the scan begins, the write waits for the next arrive phase
 second ``start`` while one is held in load          dropped, no error
 order of departing words on ``dep_*``               free
