@@ -33,6 +33,19 @@ read_lefs
 read_libraries [list $setup_corner $hold_corner]
 read_db $build_dir/$input.odb
 setup_placement
+
+# Extraction runs in a session of its own (extract.tcl). Once OpenRCX has
+# worked on the wires in this session, the detailed router reads the routed
+# nets wrongly and its first pass found 494,353 violations on an unchanged
+# database (R26).
+# The parasitics are read before the SDC, whose port budgets count from the
+# register nearest the mean clock arrival, chosen as the SDC is read. Read
+# after the SDC, they left that choice to clock nets without wires: on R73's
+# final database at FF alone the worst input hold read -16.2 ps, and with
+# the parasitics read first -5.5 ps on the same register as sign-off's.
+foreach corner [list $setup_corner $hold_corner] {
+  read_spef -corner $corner $build_dir/$input.spef
+}
 set ::clock_tree_built 1
 read_sdc_strict $sdc_file
 
@@ -42,8 +55,12 @@ set block [ord::get_db_block]
 # outline, pins and wires. A new route of every net for R67's 4 changed nets
 # stood at 27 violations after 46 passes, 26 of them M4 shorts, and a route
 # of the changed nets alone among the wires that stayed stopped on the scan
-# pin of an untouched flop (R68, DRT-1231).
-set vt_only [expr {$round == 2}]
+# pin of an untouched flop (R68, DRT-1231). A level that routes only the
+# changed nets (eco_route_changed_only) repairs in round 2 as in round 1,
+# since R73's round 1 routed its 806 changed nets so without violation,
+# and swaps alone left 5 of its pins over the slew limit.
+set changed_only [expr {[info exists eco_route_changed_only] && $eco_route_changed_only}]
+set vt_only [expr {$round == 2 && !$changed_only}]
 
 proc net_guides {block} {
   set guides [dict create]
@@ -166,6 +183,64 @@ proc swap_slew_drivers {} {
   return $swapped
 }
 
+# Delay cells on the port's own branch, for hold misses on paths from input
+# ports. Each goes on the path's load pin of the port buffer's output net
+# (on the port's own net where there is no buffer), so that it slows only
+# that port's paths, and only where that pin keeps the given setup slack.
+# Each pass takes every branch still below the target; the path objects'
+# names are read first, since a later timing query invalidates them.
+proc port_hold_cells {target_ps setup_margin_ps max_passes} {
+  global hold_corner
+  set cell [lindex [get_lib_cells -quiet */HB1xp67_ASAP7_75t_R] 0]
+  if {$cell eq ""} { fail "no HB1xp67_ASAP7_75t_R for the port hold cells" }
+  set added 0
+  set skipped {}
+  for {set pass 1} {$pass <= $max_passes} {incr pass} {
+    set paths [find_timing_paths -path_delay min -slack_max $target_ps \
+                 -group_path_count 2000 -endpoint_path_count 1 -corner $hold_corner]
+    set branches {}
+    foreach path $paths {
+      set start [get_property $path startpoint]
+      set start_name [get_full_name $start]
+      set port [get_ports -quiet $start_name]
+      if {$port eq "" || [get_property $port direction] ne "input"} {
+        continue
+      }
+      set pins {}
+      foreach point [get_property $path points] {
+        lappend pins [get_full_name [get_property $point pin]]
+      }
+      set load [lindex $pins [expr {[llength $pins] > 3 ? 3 : 1}]]
+      if {$load ni $branches && $load ni $skipped} {
+        lappend branches $load
+      }
+    }
+    if {[llength $branches] == 0} {
+      break
+    }
+    set inserted 0
+    foreach load $branches {
+      set pin [get_pins $load]
+      set setup_slack [get_property $pin slack_max]
+      if {$setup_slack < $setup_margin_ps} {
+        puts "eco: port branch $load keeps its hold miss, setup slack [format %.1f $setup_slack] ps"
+        lappend skipped $load
+        continue
+      }
+      incr added
+      set net [get_nets -of_objects $pin]
+      insert_buffer -buffer_cell $cell -net $net -load_pins [list $pin] \
+        -buffer_name port_hold_$added -net_name port_hold_net_$added
+      incr inserted
+    }
+    puts "eco: pass $pass, [llength $branches] port branches below $target_ps ps, $inserted delay cells"
+    if {$inserted == 0} {
+      break
+    }
+  }
+  return $added
+}
+
 proc destroy_wire {net} {
   set wire [$net getWire]
   if {$wire ne "NULL"} {
@@ -176,14 +251,6 @@ proc destroy_wire {net} {
 # =============================================================================
 # Slack on extracted wires
 # =============================================================================
-
-# Extraction runs in a session of its own (extract.tcl). Once OpenRCX has
-# worked on the wires in this session, the detailed router reads the routed
-# nets wrongly and its first pass found 494,353 violations on an unchanged
-# database (R26).
-foreach corner [list $setup_corner $hold_corner] {
-  read_spef -corner $corner $build_dir/$input.spef
-}
 
 lassign [slack_ps $setup_corner max] setup_before
 lassign [slack_ps $hold_corner min] hold_before
@@ -396,6 +463,16 @@ if {$setup_before < 0 || $hold_before < 0 || [llength $drc_nets] > 0
     unset_dont_use $cells(hold_cells)
     repair_timing -hold -hold_margin $hold_margin -setup_margin 20
     set_dont_use $cells(hold_cells)
+
+    # The resizer leaves some hold misses on paths from input ports, where
+    # the first gate after the port buffer also carries a path that needs
+    # its setup slack (RSZ-0064 at pw_data in R73). Delay cells on the
+    # port's branch mend them. A branch keeps 60 ps of setup slack, two
+    # HB1xp67 at SS. On R73's final database, 169 such cells took the
+    # worst hold at FF from -4.2 to +10.1 ps with both corners loaded and
+    # left setup at SS unchanged.
+    set port_cells [port_hold_cells $hold_margin 60 4]
+    puts "eco: $port_cells delay cells on port branches"
   }
 
   # Unchanged cells are locked, so that only new and resized cells move and
@@ -499,7 +576,6 @@ if {$setup_before < 0 || $hold_before < 0 || [llength $drc_nets] > 0
   # hold, against -2.3 ps and +6.3 ps after a route of every net.
   set reroute [expr {[dict size $touched] > 0 || $moved_guides > 0}]
   set rerouted 0
-  set changed_only [expr {[info exists eco_route_changed_only] && $eco_route_changed_only}]
   if {$reroute && $changed_only} {
     puts "eco: only the changed nets are routed again"
   } elseif {$reroute} {

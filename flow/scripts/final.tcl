@@ -10,8 +10,6 @@ read_lefs
 read_libraries [list $setup_corner $hold_corner]
 read_db $build_dir/5_eco2.odb
 source $rc_tcl
-set ::clock_tree_built 1
-read_sdc_strict $sdc_file
 global_connect
 
 # =============================================================================
@@ -34,6 +32,12 @@ write_spef $build_dir/6_final.spef
 foreach corner [list $setup_corner $hold_corner] {
   read_spef -corner $corner $build_dir/6_final.spef
 }
+
+# The SDC follows the parasitics, since its port budgets count from the
+# register nearest the mean clock arrival, chosen as it is read (see the
+# ECO stage).
+set ::clock_tree_built 1
+read_sdc_strict $sdc_file
 
 # =============================================================================
 # Reports
