@@ -94,7 +94,11 @@ taps inside them.
 The clock tree stage holds the SRAM clock pins off the tree and hangs each SRAM
 afterwards on a buffer of its own at the nearest register leaf (specification,
 section 10). The constraints are then read again with propagated clocks, and
-setup, hold at FF and setup again are repaired.
+setup, hold at FF and setup again are repaired. The wires are estimated before
+the constraints are read, because the SDC chooses the register from which the
+port budgets count, the one nearest the mean clock arrival, as it is read. The
+global-route stages, the ECO and the final stage likewise estimate or read
+their parasitics first (see section 4).
 
 Global routing drops the non-default rules of the clock root nets, because
 FastRoute otherwise restarts all its iterations net by net where overflow is
@@ -653,8 +657,8 @@ own and writes ``5_route.spef``. When OpenRCX had worked on the wires in the
 same session, the detailed router read the routed nets wrongly and its first
 pass found 494,353 violations on an unchanged database (R26).
 
-``eco.tcl`` reads ``5_route.odb`` and the SPEF at SS and FF and records the
-worst setup and hold slack, and the nets that the route stage's violation
+``eco.tcl`` reads ``5_route.odb`` and the SPEF at SS and FF, then the SDC, and
+records the worst setup and hold slack, and the nets that the route stage's violation
 report names. When neither slack is negative and no net is named, the routed
 database is written unchanged as ``5_eco.odb``. Otherwise the steps are
 these:
@@ -671,7 +675,12 @@ these:
    wire (EST-0027), and placement estimates read 98 ps more optimistic than
    OpenRCX on R54 (R56). Hold is repaired only when the route left a hold
    miss, with 20 ps of setup slack kept, and the hold cells are released for
-   that repair only.
+   that repair only. Hold misses below the margin that the repair leaves on
+   paths from input ports then get HB1xp67 delay cells on the port's own
+   branch, the path's load pin on the port buffer's output net, in up to four
+   passes, where that pin has 60 ps of setup slack. At ``pw_data`` the first
+   gate after the port buffer also carries a reset path that needs its setup
+   slack, and the resizer stopped there (RSZ-0064).
 3. Every cell that the repair did not create or resize is locked, the cells
    that the floorplan fixed among them, and the rest are legalized with the
    placement stage's reach, so that only new and resized cells move. A cell
@@ -709,7 +718,15 @@ route of every net for the 4 nets that R67's round 2 changed stood at 27
 violations after 46 passes, 26 of them M4 shorts. A route of
 the changed nets alone among the wires that stayed stopped after 8 minutes
 on the scan input of an untouched flop (R68, DRT-1231). When round 1 leaves
-nothing to repair, round 2 writes its input unchanged.
+nothing to repair, round 2 writes its input unchanged. At a level that routes
+only the changed nets, round 2 repairs and routes as round 1 does, because
+swaps alone left 5 of R73's pins over the slew limit.
+
+The SPEF is read before the SDC. Read after it, the register from which the
+port budgets count was chosen on clock nets without wires: on R73's final
+database, timed at FF alone, the worst input hold read -16.2 ps that way and
+-5.5 ps with the SPEF read first, the figure and reference register of
+sign-off's run. With both corners loaded and the SPEF first it read -4.2 ps.
 
 A level with ``eco_route_changed_only`` set (the top) keeps in round 1 the
 wires of every net that the repair leaves unchanged, and the detailed router
