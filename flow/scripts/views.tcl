@@ -91,12 +91,14 @@ source $rc_tcl
 if {$env(VIEW_SOURCE) ni {4_gpl 4_place}} {
   set ::clock_tree_built 1
 }
-read_sdc_strict $sdc_file
+# The parasitics come before the SDC, as at every stage after the tree. The
+# models do not depend on it: R72's FF view was the same byte for byte.
 if {$env(VIEW_SOURCE) eq "6_final"} {
   read_spef -corner $view $build_dir/6_final.spef
 } else {
   estimate_parasitics -placement
 }
+read_sdc_strict $sdc_file
 
 write_timing_model -scene $view -library_name ${top_module}_$view -cell_name $top_module \
   $view_dir/${top_module}_$view.lib
