@@ -174,11 +174,17 @@ $(FLOW)/$(1)/5_eco_spef.stamp: flow/scripts/extract.tcl flow/scripts/open.tcl $$
 $(FLOW)/$(1)/5_eco.spef: $(FLOW)/$(1)/5_eco_spef.stamp
 	LEVEL=$(1) EXTRACT_INPUT=5_eco $$(OPENROAD) -log $(FLOW)/$(1)/logs/5_extract2.log flow/scripts/extract.tcl
 
-$(FLOW)/$(1)/5_eco2.stamp: flow/scripts/eco.tcl flow/scripts/open.tcl $$(CONFIG_$(1)) $$(SDC_$(1)) \
-    flow/tech/rc_$(1).tcl $$(VIEWS_$(1)) $(FLOW)/$(1)/5_eco.odb $(FLOW)/$(1)/5_eco.spef FORCE
+# It starts with the clock leaves of late port registers, found in each
+# signed-off mode at each corner alone (port_clock.tcl).
+$(FLOW)/$(1)/5_eco2.stamp: flow/scripts/eco.tcl flow/scripts/port_clock.tcl flow/scripts/open.tcl \
+    $$(CONFIG_$(1)) $$(SDC_$(1)) flow/tech/rc_$(1).tcl $$(VIEWS_$(1)) $(FLOW)/$(1)/5_eco.odb \
+    $(FLOW)/$(1)/5_eco.spef FORCE
 	@$$(STAMP) $$@ $$(filter-out FORCE,$$^)
 
 $(FLOW)/$(1)/5_eco2.odb: $(FLOW)/$(1)/5_eco2.stamp
+	$$(foreach mode,func capture,$$(foreach corner,SS FF,LEVEL=$(1) TMU_MODE=$$(mode) \
+	  PORT_CLOCK_CORNER=$$(corner) PORT_CLOCK_INPUT=5_eco $$(OPENROAD) \
+	  -log $(FLOW)/$(1)/logs/5_port_clock_$$(mode)_$$(corner).log flow/scripts/port_clock.tcl &&)) true
 	LEVEL=$(1) ECO_ROUND=2 $$(OPENROAD) -log $(FLOW)/$(1)/logs/5_eco2.log flow/scripts/eco.tcl
 
 $(FLOW)/$(1)/6_final.stamp: flow/scripts/final.tcl flow/scripts/open.tcl flow/scripts/picture.tcl \

@@ -241,6 +241,55 @@ proc port_hold_cells {target_ps setup_margin_ps max_passes} {
   return $added
 }
 
+# Clock leaves that port_clock.tcl lists in any mode at any corner move to
+# the next faster threshold voltage, which keeps their outline and wires.
+proc swap_port_clock_leaves {corners} {
+  global report_dir
+  set lines {}
+  foreach mode {func capture} {
+    foreach corner $corners {
+      set path $report_dir/port_clock_${mode}_$corner.txt
+      if {![file exists $path]} {
+        fail "no $path from port_clock.tcl"
+      }
+      set channel [open $path]
+      foreach line [split [string trim [read $channel]] \n] {
+        if {$line ne ""} {
+          lappend lines [list "$mode mode at $corner" $path $line]
+        }
+      }
+      close $channel
+    }
+  }
+  set swapped {}
+  foreach entry $lines {
+    lassign $entry where path line
+    if {![regexp {^leaf (\S+) (\S+) (\S+) (\S+) (\d+)$} $line -> leaf master latest earliest count]} {
+      fail "unparsed line in $path: $line"
+    }
+    if {$leaf in $swapped} {
+      continue
+    }
+    set cell [get_cells -quiet $leaf]
+    if {$cell eq ""} {
+      fail "clock leaf $leaf of $path is not in the database"
+    }
+    set master [get_property $cell ref_name]
+    if {[regexp {_ASAP7_75t_R$} $master]} {
+      set twin [regsub {_R$} $master _L]
+    } elseif {[regexp {_ASAP7_75t_L$} $master]} {
+      set twin [regsub {_L$} $master _SL]
+    } else {
+      puts "eco: clock leaf $leaf is $master already; its port registers reach $latest ps after the mean in $where"
+      continue
+    }
+    replace_cell $cell $twin
+    lappend swapped $leaf
+    puts "eco: clock leaf $leaf from $master to $twin; its port registers reach $latest ps after the mean in $where"
+  }
+  return [llength $swapped]
+}
+
 proc destroy_wire {net} {
   set wire [$net getWire]
   if {$wire ne "NULL"} {
@@ -251,6 +300,16 @@ proc destroy_wire {net} {
 # =============================================================================
 # Slack on extracted wires
 # =============================================================================
+
+# Round 2 first moves the clock leaves of late port registers to a faster
+# threshold voltage. R73's sign-off found u_mc_pipe.valid_2_reg 51.5 ps after
+# the mean clock arrival at SS, against 45.5 ps, all other 1,604 port
+# registers within it. port_clock.tcl times each corner alone, since with
+# both loaded a pin's arrival is the worst of the two.
+if {$round == 2} {
+  set leaves [swap_port_clock_leaves [list $setup_corner $hold_corner]]
+  puts "eco: $leaves clock leaves of late port registers moved to a faster threshold voltage"
+}
 
 lassign [slack_ps $setup_corner max] setup_before
 lassign [slack_ps $hold_corner min] hold_before
