@@ -50,7 +50,7 @@ detailed route    ``route-LEVEL``      ``route.tcl``                     ``5_rou
 extraction        ``eco-LEVEL``        ``extract.tcl``                   ``5_route.spef``
 ECO               ``eco-LEVEL``        ``eco.tcl``                       ``5_eco.odb``
 ECO extraction    ``eco-LEVEL``        ``extract.tcl``                   ``5_eco.spef``
-ECO round 2       ``eco-LEVEL``        ``eco.tcl``                       ``5_eco2.odb``
+ECO round 2       ``eco-LEVEL``        ``port_clock.tcl``, ``eco.tcl``   ``5_eco2.odb``
 final             ``final-LEVEL``      ``final.tcl``, ``picture.tcl``    ``6_final.odb``, ``6_final.def``,
                                                                          ``6_final.v``, ``6_final.spef``
 GDS               ``gds-LEVEL``        ``gds.tcl`` (KLayout)             ``6_final.gds``
@@ -180,8 +180,8 @@ extraction        ``extract.tcl``, ``open.tcl``, level settings, ``5_route.odb``
 ECO               ``eco.tcl``, ``open.tcl``, level settings, SDC, RC table, views, ``5_route.odb``,
                   ``5_route.spef``
 ECO extraction    ``extract.tcl``, ``open.tcl``, level settings, ``5_eco.odb``
-ECO round 2       ``eco.tcl``, ``open.tcl``, level settings, SDC, RC table, views, ``5_eco.odb``,
-                  ``5_eco.spef``
+ECO round 2       ``eco.tcl``, ``port_clock.tcl``, ``open.tcl``, level settings, SDC, RC table, views,
+                  ``5_eco.odb``, ``5_eco.spef``
 final             ``final.tcl``, ``open.tcl``, ``picture.tcl``, level settings, SDC, RC table, views,
                   ``5_eco2.odb``
 GDS               ``gds.tcl``, level settings, ``6_final.odb``, and in the top the slice's ``6_final.gds``
@@ -721,6 +721,24 @@ on the scan input of an untouched flop (R68, DRT-1231). When round 1 leaves
 nothing to repair, round 2 writes its input unchanged. At a level that routes
 only the changed nets, round 2 repairs and routes as round 1 does, because
 swaps alone left 5 of R73's pins over the slew limit.
+
+Round 2 begins with the clock leaves of late port registers. Sign-off holds
+every register on a port path within 5% of the period of its clock's mean
+arrival, in the func and capture modes at every corner. ``port_clock.tcl``
+times each of those modes at SS and at FF in a session of its own, finds the
+registers whose D input is reached from an input port, or whose output
+reaches an output port, through combinational cells, and lists in
+``reports/port_clock_MODE_CORNER.txt`` the leaf buffers whose latest port
+register lies more than that limit less 5 ps after the mean, unless their
+earliest one would then fall 25 ps early of the limit. With both corners in
+one session a pin's arrival is the worse of the two, so the corners are
+timed apart; flow mode is not used, because its free scan ports would add
+every chain's ends. Round 2 moves each listed leaf to the next faster
+threshold voltage, which keeps its outline and wires, before it measures the
+slack. On R73's final database the script gave sign-off's worst register and
+figure (``u_mc_pipe.valid_2_reg``, 51.5 ps, func, SS) and listed
+``clkbuf_leaf_124_clk_regs`` alone; as LVT that leaf took the register to
+32.4 ps with setup and hold at SS and FF unchanged.
 
 The SPEF is read before the SDC. Read after it, the register from which the
 port budgets count was chosen on clock nets without wires: on R73's final
