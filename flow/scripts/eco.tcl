@@ -60,6 +60,12 @@ set block [ord::get_db_block]
 # since R73's round 1 routed its 806 changed nets so without violation,
 # and swaps alone left 5 of its pins over the slew limit.
 set changed_only [expr {[info exists eco_route_changed_only] && $eco_route_changed_only}]
+
+# Setup is repaired to a margin where the level sets one. With both corners
+# loaded, the port budgets count from a register chosen for both, and R76's
+# final stage read -0.0 ps where SS alone, as sign-off times it, read -1.1 ps
+# on the same dep_ready path.
+set setup_margin [expr {[info exists eco_setup_margin] ? $eco_setup_margin : 0}]
 set vt_only [expr {$round == 2 && !$changed_only}]
 
 proc net_guides {block} {
@@ -429,6 +435,15 @@ if {$setup_before < 0 || $hold_before < 0 || [llength $drc_nets] > 0
   # routed again.
   if {!$vt_only && ($slew_violations > 0 || $cap_violations > 0)} {
     repair_design -slew_margin 10 -cap_margin 10
+    # The repair can also resize a driver to another cell of the RVT
+    # library: R76's round 2 took place10763 from BUFx2 SLVT (330.5 ps) to
+    # BUFx3 RVT, which stayed over the limit (326.6 ps). The drivers still
+    # over it move to SLVT once more.
+    set slew_violations [sta::max_slew_violation_count]
+    if {$slew_violations > 0} {
+      set swapped [swap_slew_drivers]
+      puts "eco: $swapped slew drivers moved to SLVT after the repair, [sta::max_slew_violation_count] slew violations left"
+    }
   }
 
   # Threshold-voltage swaps come first, since they keep every cell's
@@ -459,9 +474,9 @@ if {$setup_before < 0 || $hold_before < 0 || [llength $drc_nets] > 0
         }
       }
     }
-    repair_timing -setup -setup_margin 0 -repair_tns 100 -sequence vt_swap -skip_pin_swap
+    repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -sequence vt_swap -skip_pin_swap
   } else {
-    repair_timing -setup -setup_margin 0 -repair_tns 100 -sequence vt_swap
+    repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -sequence vt_swap
   }
   foreach inst $kept_delay_cells {
     $inst setDoNotTouch 0
@@ -509,7 +524,7 @@ if {$setup_before < 0 || $hold_before < 0 || [llength $drc_nets] > 0
   # optimistic than OpenRCX on R54: a full repair then claimed +0.5 ps where
   # the extracted wires gave -62.5 ps. Sizing alone claimed +0.1 ps for -4.1.
   if {!$vt_only} {
-    repair_timing -setup -setup_margin 0 -repair_tns 100 \
+    repair_timing -setup -setup_margin $setup_margin -repair_tns 100 \
       -skip_buffering -skip_gate_cloning -skip_buffer_removal
   }
 

@@ -136,6 +136,9 @@ set route_iterations       64
 # stay. Its threshold-voltage rounds alone had left R63's and R71's routed
 # hold misses (-16.4 and -22.0 ps at FF) without a hold cell.
 set eco_route_changed_only 1
+# The ECO repairs setup to 3 ps, for the difference between the two-corner
+# session's port reference and sign-off's one-corner choice (1.1 ps on R76).
+set eco_setup_margin       3
 
 # =============================================================================
 # Scan
