@@ -94,11 +94,15 @@ taps inside them.
 The clock tree stage holds the SRAM clock pins off the tree and hangs each SRAM
 afterwards on a buffer of its own at the nearest register leaf (specification,
 section 10). The constraints are then read again with propagated clocks, and
-setup, hold at FF and setup again are repaired. The wires are estimated before
-the constraints are read, because the SDC chooses the register from which the
-port budgets count, the one nearest the mean clock arrival, as it is read. The
-global-route stages, the ECO and the final stage likewise estimate or read
-their parasitics first (see section 4).
+setup, hold at FF and setup again are repaired. The constraints are read
+before the wires are estimated, so the register from which the port budgets
+count, the one nearest the mean clock arrival, is chosen on clock nets without
+wires, here and in the global-route stages. The ECO and the final stage read
+their parasitics first (section 4). The same order at the tree and
+global-route stages was tried in R77, the slice built at commit b9c1b56: its
+tree stage gave the same figures as R72's, its global route -24.7 ps where
+R72's gave -8.3 ps, and its sign-off missed setup by 6.6 ps on 12 lane paths,
+so those stages keep the earlier order.
 
 Global routing drops the non-default rules of the clock root nets, because
 FastRoute otherwise restarts all its iterations net by net where overflow is

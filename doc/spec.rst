@@ -556,8 +556,8 @@ shift paths and the reset paths of test mode, and repairs hold on all of them.
 Port delays count from the mean clock arrival at the registers of their clock,
 so that a port budget keeps its meaning once the clock tree is built. Every
 minimum port delay is 0. The file names the register nearest that mean as it
-is read, so every flow stage after the tree estimates or reads its parasitics
-before the file.
+is read, so the routed stages of the flow read their parasitics before the
+file.
 
 The slice's timing views are written in flow mode with ``TMU_VIEWS`` set to 1.
 The slice's file then sets no port drivers or loads, because

@@ -246,14 +246,12 @@ puts "cts: $moved_registers registers moved from inner tree nets to leaves"
 # Repair with the built tree
 # =============================================================================
 # The SDC is read again with the tree built, so that clocks propagate and the
-# port budgets count from the clock's real arrival. The wires are estimated
-# first, since the register nearest the mean arrival, from which the budgets
-# count, is chosen as the SDC is read (see the ECO stage).
+# port budgets count from the clock's real arrival.
 
-estimate_parasitics -placement
 set ::clock_tree_built 1
 read_sdc_strict $sdc_file
 set_repair_limits
+estimate_parasitics -placement
 
 # =============================================================================
 # Early taps

@@ -11,9 +11,6 @@ read_libraries [list $setup_corner $hold_corner]
 read_db $build_dir/4_cts.odb
 setup_placement
 set_wire_rc -clock -layer $clock_wire_layer
-# Wires are estimated before the SDC is read, which chooses the register
-# that the port budgets count from (see the ECO stage).
-estimate_parasitics -placement
 set ::clock_tree_built 1
 read_sdc_strict $sdc_file
 

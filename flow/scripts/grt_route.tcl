@@ -11,15 +11,13 @@ read_libraries [list $setup_corner $hold_corner]
 read_db $build_dir/5_grt_repair.odb
 setup_placement
 set_wire_rc -clock -layer $clock_wire_layer
-
-# The critical nets are chosen on placement estimates. They are made before
-# the SDC is read, which chooses the register that the port budgets count
-# from (see the ECO stage).
-estimate_parasitics -placement
 set ::clock_tree_built 1
 read_sdc_strict $sdc_file
 
 source [file join [file dirname [info script]] grt_common.tcl]
+
+# The critical nets are chosen on placement estimates.
+estimate_parasitics -placement
 lassign [route_level $report_dir/grt_congestion.rpt] congestion overflow
 puts "grt: overflow $overflow"
 

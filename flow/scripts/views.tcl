@@ -91,7 +91,7 @@ source $rc_tcl
 if {$env(VIEW_SOURCE) ni {4_gpl 4_place}} {
   set ::clock_tree_built 1
 }
-# The parasitics come before the SDC, as at every stage after the tree. The
+# The parasitics come before the SDC, as at the ECO and final stages. The
 # models do not depend on it: R72's FF view was the same byte for byte.
 if {$env(VIEW_SOURCE) eq "6_final"} {
   read_spef -corner $view $build_dir/6_final.spef
