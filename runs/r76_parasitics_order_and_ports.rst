@@ -1,0 +1,104 @@
+======================================================================
+R73's sign-off and R76 to R79: parasitics before the SDC, port repairs
+======================================================================
+
+1 R73's sign-off
+================
+
+``signoff run signoff/tmu_top.toml -j 8 --record``, started on R73 at commit
+478dc04, was stopped with its session after 16 of its groups had reported,
+so it wrote no report and no figures. Its lines up to the stop, with the
+open rows' reasons left out::
+
+    PASS  placement, size, structure, design, grid, equiv, crossings,
+          parasitics, corners, lvs, macros, bench, coverage
+    OPEN  electrical   16 of 19 items passed
+          fail slew/func/SS: 5 pins over; worst place10741/Y 0.3542 ns (at most 0.32)
+    OPEN  slack        51 of 54 items passed
+          fail hold/func/FF: -0.005462 ns (at least 0), pw_data[37] to
+          u_pw_path.in_data[37]_reg/D; 5 of 13000 endpoints miss
+
+The checks that it had not reached ran at commit dca55d7 with
+``--only clocks,sdc,constrained,exceptions,routing,antenna,power,ir,drc,levels,goals,gatesim,rtl,frozen``
+on 6 threads, in 45 minutes::
+
+    PASS  routing, power, exceptions, constrained, sdc, rtl, gatesim, drc, levels
+    OPEN  clocks       22 of 24 items passed
+          fail port_skew/func/SS/clk: 0.051492 ns (at most 0.04545),
+          u_mc_pipe.valid_2_reg/CLK at 0.6592, mean 0.6077; 1 of 1605 port registers over
+    FAIL  ir           2 of 3 items passed
+          fail pending/*: nothing fails under the pending row tmu_top:ir: remove the row
+    ERROR goals        (bench_migrate_cycles and die_area_um2 come from checks left out)
+
+The IR step read 1.25% of drop on VDD and 1.19% on VSS against 2%, on the
+slice abstract with its supply pins in sections, so the row was removed
+(commit b9c1b56). The goals need figures of the bench and placement checks,
+which this partial run left out. R73's top thus misses sign-off on three
+items only: the hold of five ``pw_data`` inputs (-5.5 ps at FF), five slew
+pins and one late port register.
+
+2 Parasitics before the SDC
+===========================
+
+The SDC's port budgets count from the register nearest the mean clock
+arrival, which ``at_mean_arrival`` chooses as the SDC is read. Every stage of
+the flow read the SDC before its parasitics, so the choice was made on clock
+nets without wires. On R73's final database (its own SPEF), the worst input
+hold read as follows.
+
+=====================================================  ==============  =====================================
+Session                                                Hold at FF      Reference register
+=====================================================  ==============  =====================================
+FF alone, SDC before the SPEF                          -16.2 ps        another register, 303.2 ps
+FF alone, SPEF before the SDC                          -5.46 ps        ``u_dep_merge.buffer[0][267]``
+sign-off (FF alone)                                    -5.462 ps       ``u_dep_merge.buffer[0][267]``
+SS and FF, SPEF before the SDC                         -4.25 ps        ``u_arr_path.send_word[94]``
+=====================================================  ==============  =====================================
+
+With the SPEF read first, a one-corner session gives sign-off's figure to
+the picosecond, and two corners differ by 1.2 ps. On this database the
+order, not the number of corners, made most of the difference. The earlier
+comparison at R73's global route (``pw_data[31]`` +2.0 ps with both corners,
+-8.7 ps at FF alone) was not repeated in the new order. From
+commit 16a7f29 the ECO, final and (from a6f4a35) views stages read their
+parasitics first. The views do not change: the FF view written in the new
+order from R72's final database equals the old one byte for byte.
+
+3 ECO with port repairs (R76, R78)
+==================================
+
+R76 took R73's routed database (commit d6443a3) into the ECO, in a build
+folder of its own, on R72's slice, 8 threads.
+
+Round 1 ran at commit 16a7f29: parasitics before the SDC, and delay cells
+on the branches of input ports whose hold the resizer leaves below its
+margin. It read setup -62.3 ps and hold -13.8 ps at FF before repair
+(R73's round 1, SDC first: -62.3 ps and -8.6 ps), moved 82 slew drivers to
+SLVT, and after the hold repair placed 19 HB1xp67 cells on port branches in
+two passes (14, then 5). The router took the 1,026 changed nets among the
+wires that stayed and ended without violation in 4,106 s.
+
+Round 2 ran at commit b9c1b56, in which it repairs and routes the changed
+nets at the top, and first moves the clock leaves of late port registers to
+a faster threshold voltage. ``port_clock.tcl`` found, in func and capture
+mode at SS, the worst port register 51.5 ps after the mean and listed
+``clkbuf_leaf_124_clk_regs`` alone, which became LVT. Before repair the
+round read setup -2.3 ps and hold +7.2 ps at FF; it moved 2 slew drivers to
+SLVT, repaired design rules on 37 nets (2 buffers, 5 cells resized) and
+swapped 5 cells for setup, and routed 14 nets without violation in 3,809 s.
+
+R76's final stage read setup -0.0 ps and hold +7.2 ps at FF with both
+corners loaded, and one slew pin. Timed as sign-off times it, one corner a
+session with the SPEF first, the same database read:
+
+==========================  ====================================================================
+SS alone                    setup -1.09 ps (TNS -2.49 ps), ``dep_ready`` to ``u_dep_merge.out_word[0][228]``
+FF alone                    hold +5.90 ps
+slew at SS                  ``place10763/Y`` 326.6 ps against 320 ps
+==========================  ====================================================================
+
+Round 2's design-rule repair had resized ``place10763`` from BUFx2 SLVT
+(330.5 ps) to BUFx3 RVT (326.6 ps). Commit ba3ed65 repairs setup to a margin
+of 3 ps at the top, for the two-corner session's reference register, and
+moves drivers still over the slew limit after the repair to SLVT. R78 is
+R76's round 1 with round 2 run again at that commit.
