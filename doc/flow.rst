@@ -592,6 +592,8 @@ Setting                     Value                    Use
 ``clock_trunks``            two trunks               top: gates that share a trunk (specification, section 10)
 ``repair_max_fanout``       32                       top: most loads of a data net in the repairs of placement and the tree
 ``route_iterations``        64                       last detailed route iteration, route and ECO
+``eco_route_changed_only``  1                        top: the ECO routes only the changed nets, and round 2 repairs too
+``eco_setup_margin``        3                        top: setup margin of the ECO's repairs in ps
 ==========================  =======================  ==============================================
 
 The setup margins of the clock tree and global route stages
@@ -671,10 +673,16 @@ these:
 2. The drivers of nets over the slew limit move to the SLVT twin of their
    cell. On R66 this brought four of the six pins left after round 1 within
    the limit on the same wires. Design rules are then repaired with a 10%
-   slew and capacitance margin, only when a pin is still over its limit.
-   Setup is repaired first by
-   threshold-voltage swaps alone, which keep every cell's outline and wires,
-   and then by sizing and pin swaps, which keep every net's extracted wires.
+   slew and capacitance margin, only when a pin is still over its limit, and
+   drivers still over it move to SLVT once more, since the repair can resize
+   a driver into the RVT library (R76's round 2 took ``place10763`` from
+   BUFx2 SLVT at 330.5 ps to BUFx3 RVT at 326.6 ps). Setup is repaired first
+   by threshold-voltage swaps alone, which keep every cell's outline and
+   wires, and then by sizing and pin swaps, which keep every net's extracted
+   wires, to the level's ``eco_setup_margin`` (3 ps at the top, 0 in the
+   slice). With both corners loaded the port budgets count from a register
+   chosen for both, and R76's final stage read -0.0 ps where SS alone read
+   -1.1 ps on a ``dep_ready`` path.
    The session has no wire estimate, so a net that a buffer creates has no
    wire (EST-0027), and placement estimates read 98 ps more optimistic than
    OpenRCX on R54 (R56). Hold is repaired only when the route left a hold
@@ -750,7 +758,7 @@ database, timed at FF alone, the worst input hold read -16.2 ps that way and
 -5.5 ps with the SPEF read first, the figure and reference register of
 sign-off's run. With both corners loaded and the SPEF first it read -4.2 ps.
 
-A level with ``eco_route_changed_only`` set (the top) keeps in round 1 the
+A level with ``eco_route_changed_only`` set (the top) keeps in each round the
 wires of every net that the repair leaves unchanged, and the detailed router
 routes only the nets without a wire, because the top's full route takes hours
 (R63, 16,914 s on 10 threads; R71, 9,865 s on 14). On R72's slice such a
