@@ -20,7 +20,7 @@ other entries are flow or sign-off runs. A row whose covering test or run has
 not yet been run is marked planned, and one whose run still fails is marked
 open.
 
-The statuses are those of the runs in the run table up to R74. A bench row is
+The statuses are those of the runs in the run table up to R80. A bench row is
 passed when its test passes in the bench check of both recorded sign-off runs,
 on the slice of run R22 and on the top of run R25, and its status names those
 two runs.
@@ -104,24 +104,19 @@ The findings and their fixes are listed in the following table.
 |      |                                              |          | slices are oriented in the top so that every pin     |                                | routing, LVS and DRC (R69),  |
 |      |                                              |          | edge faces the row channel.                          |                                | and so does the top (R59).   |
 +------+----------------------------------------------+----------+------------------------------------------------------+--------------------------------+------------------------------+
-| 10   | About 33 mA per slice on 35 M5 straps, fed   | medium   | The top's M8 straps cross the slices at a pitch of   | slice sign-off ir, top         | open. The slice passes on    |
+| 10   | About 33 mA per slice on 35 M5 straps, fed   | medium   | The top's M8 straps cross the slices at a pitch of   | slice sign-off ir, top         | passed. The slice passes on  |
 |      | only where the top's straps cross 50 um      |          | at most 20 um. The slice IR run is fed only at those | sign-off ir                    | both rails (R69, after 1.44% |
 |      | apart, drops about 7.4 mV (1.06%) along the  |          | crossing points on its M5 straps, so its limit of    |                                | on VSS in R55). The top      |
-|      | straps. A slice run fed along every strap    |          | 1.0% includes the drop along the straps. The top run |                                | reads 2.43% on VDD and 2.68% |
-|      | sees under 0.2% and the top run sees only    |          | is fed on M9 at a 50 um bump pitch per rail, with a  |                                | on VSS (R63), the first top  |
-|      | abstract pins, so both pass at a true drop   |          | limit of 2.0%.                                       |                                | run that counts each slice   |
-|      | of about 3.1%.                               |          |                                                      |                                | with its own power; R59      |
-|      |                                              |          |                                                      |                                | passed without it. The       |
-|      |                                              |          |                                                      |                                | analysis drew each slice     |
-|      |                                              |          |                                                      |                                | strap's current at its       |
-|      |                                              |          |                                                      |                                | middle, and with the         |
+|      | straps. A slice run fed along every strap    |          | 1.0% includes the drop along the straps. The top run |                                | reads 1.25% on VDD and 1.19% |
+|      | sees under 0.2% and the top run sees only    |          | is fed on M9 at a 50 um bump pitch per rail, with a  |                                | on VSS at sign-off (R78, and |
+|      | abstract pins, so both pass at a true drop   |          | limit of 2.0%.                                       |                                | R73's IR step), with each    |
+|      | of about 3.1%.                               |          |                                                      |                                | slice counted at its own     |
+|      |                                              |          |                                                      |                                | power and the slice          |
 |      |                                              |          |                                                      |                                | abstract's supply pins in    |
-|      |                                              |          |                                                      |                                | sections (commit a2906fa)    |
-|      |                                              |          |                                                      |                                | the same layout gives 1.19%  |
-|      |                                              |          |                                                      |                                | and 0.95% in sign-off's IR   |
-|      |                                              |          |                                                      |                                | step, repeated. R70, R71 and |
-|      |                                              |          |                                                      |                                | R73 are tops on that         |
-|      |                                              |          |                                                      |                                | abstract.                    |
+|      |                                              |          |                                                      |                                | sections (commit a2906fa).   |
+|      |                                              |          |                                                      |                                | R63 read 2.43% and 2.68%,    |
+|      |                                              |          |                                                      |                                | with each slice strap's      |
+|      |                                              |          |                                                      |                                | current drawn at its middle. |
 +------+----------------------------------------------+----------+------------------------------------------------------+--------------------------------+------------------------------+
 | 11   | A 12 um channel between slices leaves row    | medium   | A floorplan script places a tap cell at each end of  | ``signoff --early`` on the     | passed, largest tap distance |
 |      | segments of about 8 um that the tap script   |          | every row segment in a channel.                      | placed top (taps), top         | 12.42 um against 30 um (R25) |
@@ -180,21 +175,22 @@ the runs that have covered them so far (R29 and R30 are in the run table).
 +------+----------------------------------------------+----------+------------------------------------------------------+--------------------------------+------------------------------+
 | No.  | Failing case                                 | Severity | Fix                                                  | Covered by                     | Status                       |
 +======+==============================================+==========+======================================================+================================+==============================+
-| 18   | The slices sit flush with the west and east  | high     | A floorplan script places each multicast port buffer | largest pin-to-buffer wire of  | open. R63's worst setup path |
-|      | edges, so the multicast port buffers have no |          | beside its stage register in a column channel, stage | the multicast (layout          | at sign-off ends at a        |
-|      | free site near their pins. In the floorplan  |          | 1 in the west channel and stage 2 in the east one,   | figures), port slack on        | multicast gate's enable from |
-|      | of run R25, for a pin at y = 80 um the       |          | with each register at the height of its bit's pin.   | ``mc_*`` at SS (sign-off), on  | mc_in_valid (-13.1 ps), its  |
-|      | nearest free site is in the row channel,     |          | Buffers and registers are fixed before global        | the top's next routed run      | hold misses are scan inputs  |
-|      | which gives about 265 um of wire in place of |          | placement.                                           |                                | between multicast gate       |
-|      | 110 um, and that length gave -442.2 ps at    |          |                                                      |                                | groups (-16.4 ps at FF), and |
-|      | ``mc_in_data[120]``. For 339 of the 513 bits |          |                                                      |                                | 273 slew pins remain after a |
-|      | on each edge the row channel is nearer than  |          |                                                      |                                | threshold-voltage ECO. From  |
-|      | the column channel.                          |          |                                                      |                                | commit fcc80f2 each          |
+| 18   | The slices sit flush with the west and east  | high     | A floorplan script places each multicast port buffer | largest pin-to-buffer wire of  | passed. R78's sign-off       |
+|      | edges, so the multicast port buffers have no |          | beside its stage register in a column channel, stage | the multicast (layout          | passes setup (+1.9 ps at SS) |
+|      | free site near their pins. In the floorplan  |          | 1 in the west channel and stage 2 in the east one,   | figures), port slack on        | and hold (+6.3 ps at FF) on  |
+|      | of run R25, for a pin at y = 80 um the       |          | with each register at the height of its bit's pin.   | ``mc_*`` at SS (sign-off), on  | every path, the mc_* ports   |
+|      | nearest free site is in the row channel,     |          | Buffers and registers are fixed before global        | the top's next routed run      | among them, and the port-    |
+|      | which gives about 265 um of wire in place of |          | placement.                                           |                                | register skew (39.5 ps       |
+|      | 110 um, and that length gave -442.2 ps at    |          |                                                      |                                | against 45.5 ps). Its one    |
+|      | ``mc_in_data[120]``. For 339 of the 513 bits |          |                                                      |                                | open slew pin drives slice   |
+|      | on each edge the row channel is nearer than  |          |                                                      |                                | inputs of the spine, not the |
+|      | the column channel.                          |          |                                                      |                                | multicast. R63 had missed at |
+|      |                                              |          |                                                      |                                | a multicast gate's enable    |
+|      |                                              |          |                                                      |                                | (-13.1 ps) and between gate  |
+|      |                                              |          |                                                      |                                | groups (-16.4 ps); from      |
+|      |                                              |          |                                                      |                                | commit fcc80f2 each          |
 |      |                                              |          |                                                      |                                | channel's gates share one    |
-|      |                                              |          |                                                      |                                | clock trunk, and R71's       |
-|      |                                              |          |                                                      |                                | multicast registers spread   |
-|      |                                              |          |                                                      |                                | 18.0 ps at the tree stage    |
-|      |                                              |          |                                                      |                                | against R63's 91.5 ps.       |
+|      |                                              |          |                                                      |                                | clock trunk.                 |
 +------+----------------------------------------------+----------+------------------------------------------------------+--------------------------------+------------------------------+
 | 19   | Each slice clock pin is driven earlier by    | medium   | The slice's own tree is kept near 250 ps at SS. Flat | slice insertion delay (layout  | open. The slice's port       |
 |      | the slice's insertion delay, which makes the | (high as | timing reads the boundary paths with the trees of    | figures), flat timing setup    | registers are clocked at 368 |

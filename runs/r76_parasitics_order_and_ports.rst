@@ -102,3 +102,96 @@ Round 2's design-rule repair had resized ``place10763`` from BUFx2 SLVT
 of 3 ps at the top, for the two-corner session's reference register, and
 moves drivers still over the slew limit after the repair to SLVT. R78 is
 R76's round 1 with round 2 run again at that commit.
+
+R78's round 2 ran at commit ba3ed65 on R76's round 1, in R76's build folder
+on 8 threads. ``port_clock.tcl`` listed the same leaf, and the round read
+the same figures before repair (setup -2.3 ps, hold +7.2 ps). After the
+design-rule repair the second SLVT pass moved 2 drivers and left no slew
+pin; the round routed its 14 changed nets without violation in 3,676 s::
+
+    [INFO DRT-0199]   Number of violations = 5.
+    [INFO DRT-0199]   Number of violations = 0.
+
+=====================================  ===========  ====================
+Final database, R78                    final stage  one corner a session
+=====================================  ===========  ====================
+setup WNS at SS                        +2.7 ps      +1.93 ps
+hold WNS at FF                         +7.2 ps      +6.33 ps
+pins over the slew limit at SS         1            1
+worst port register from the mean, SS  -            39.5 ps
+=====================================  ===========  ====================
+
+The new route of round 2's changed nets took ``place10761/Y``, a BUFx2 SLVT
+that drives four slice inputs over about 220 um beside the nets of
+``place10759`` and ``place10763``, from within the limit to 324.0 ps. Being
+SLVT already, it needs a larger cell and a new route of its two nets.
+
+The project's own checks pass on R78 with R72's slice. The cell check first
+failed on the 19 port-branch delay cells as cells of no known kind; they
+count as hold cells from commit 6bb4e47::
+
+    CELLS PASS  0 failed     (top 30,820 routed cells, 1.3% SLVT; 270,628 in all)
+    SCAN PASS  0 failed      (37 chains, 5,863 scan flops, 1,564 shift cycles)
+    XPROP PASS  0 failed     (netlists of both levels, 2,400 cycles)
+
+The picture of the routed top is ``runs/images/tmu_top_r78.png``.
+
+``signoff run signoff/tmu_top.toml -j 8 --record`` ran whole on R78 at
+commit 1372cba, in 38 minutes, after the pending rows of slack and clocks
+had been removed and the electrical row rewritten for the one pin::
+
+    PASS  slack        54 of 54 items passed
+    PASS  clocks       24 of 24 items passed
+          port_skew/func/SS/clk: 0.039471 ns (at most 0.04545), u_mc_pipe.data_1[367]_reg/CLK
+    OPEN  electrical   16 of 19 items passed
+          fail slew/func/SS: 1 pins over; worst place10761/Y 0.324 ns (at most 0.32)
+    PASS  ir           VDD 1.25%, VSS 1.19%
+    SIGNOFF OPEN tmu_top (not signed off): 28 passed; open: electrical; not applicable: frozen, antenna, rebuilt, faults, record
+
+Its recorded figures: setup +1.93 ps, hold +6.33 ps, 4,287.38 um2 of cells,
+351.1 mW and 635,676 um of wire (R63: -13.1 ps, -16.4 ps, 4,147.28 um2,
+351.0 mW, 627,201 um).
+
+A trial (R80, branch ``trial-eco-slew-margin``) gave the top's ECO a 20%
+slew margin for its design-rule repair and ran round 2 again on R76's round
+1. The repair found the same 40 pins and made the same 5 resizes and 2
+buffers as with 10%, and the trial was stopped in its route. Why the
+margin changed nothing was not found.
+
+4 The slice in the new order (R77, R79)
+=======================================
+
+R77 built the slice from R72's placement with the tree and global-route
+stages reading the SDC after the wire estimate (commit 16a7f29) and the
+route and ECO at commit b9c1b56, in a build folder of its own. Its tree
+stage gave R72's figures, and its global route a worse repair. Its sign-off
+at commit b9c1b56 missed setup on 12 lane paths; the run was stopped after
+its slack check, with every check before it passing.
+
+=============================================  ===================  ===================
+Figure                                          R72                  R77
+=============================================  ===================  ===================
+clock tree: setup WNS, hold WNS at FF           +3.3 ps, +7.8 ps     +3.3 ps, +7.8 ps
+global route: setup WNS, TNS, hold WNS at FF    -8.3, -29.2, +6.7    -24.7, -286.5, -2.3
+OpenRCX before the ECO: setup, hold at FF       -48.1 ps, -2.9 ps    -39.1 ps, -7.7 ps
+after the ECO's first round: setup, hold        -2.3 ps, +6.3 ps     -12.3 ps, +8.0 ps
+final stage: setup, hold at FF                  +2.3 ps, +6.3 ps     -6.5 ps, +8.0 ps
+sign-off: setup at SS                           +2.3 ps              -6.55 ps, 12 endpoints
+=============================================  ===================  ===================
+
+The tree and global-route stages went back to the earlier order (commit
+6925561). R79 took R72's routed slice into the ECO at that commit, in a
+build folder of its own, on 6 threads. Round 1 read R72's figures before
+repair (-48.1 ps, -2.9 ps), changed 726 cells' nets where R72's changed 602,
+and routed every net again without violation in 2,073 s. Round 2 read setup
++1.0 ps and hold +8.6 ps, found no late port register and nothing to
+repair. The final stage reads +1.0 ps and +8.6 ps with no slew pin.
+``signoff run signoff/tmu_slice.toml -j 4 --record`` at commit 1372cba gave,
+in 23 minutes::
+
+    SIGNOFF PASS tmu_slice: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+with setup +1.0 ps at SS, hold +8.6 ps at FF, 4,241.37 um2 of cells and
+40.98 mW. R79 is what the flow at that commit builds from R72's route. The
+top of R78 stands on R72's slice, so ``runs/signoff.csv`` keeps R72's slice
+figures.

@@ -125,6 +125,20 @@ R73  top    e302973  ECO round 1   r72     -6.7    -         +3.1    -         0
 R73  top    e302973  final         r72     -6.8    -7        +3.1    -         0        -
 R74  top    8c3d38e  clock tree    r72     -0.4    -0.4      -7.7    -         -        -
 R75  slice  3216198  ECO round 1   r72     +1.3    -         +9.9    -         0        -
+R76  top    16a7f29  detail route  r76     -62.3   -         -13.8   0         0        -
+R76  top    16a7f29  ECO round 1   r76     -2.3    -         +7.2    -         0        -
+R76  top    b9c1b56  final         r76     -0.0    -0.0      +7.2    -         0        -
+R77  slice  16a7f29  clock tree    r76     +3.3    0.0       +7.8    -         -        -
+R77  slice  16a7f29  global route  r76     -24.7   -287      -2.3    0         -        -
+R77  slice  b9c1b56  detail route  r76     -39.1   -         -7.7    0         0        -
+R77  slice  b9c1b56  ECO round 1   r76     -12.3   -         +8.0    -         0        -
+R77  slice  b9c1b56  final         r76     -6.5    -57       +8.0    -         0        -
+R77  slice  b9c1b56  sign-off      r76     -6.6    -57       -       -         -        -
+R78  top    ba3ed65  final         r76     +2.7    0.0       +7.2    -         0        -
+R78  top    1372cba  sign-off      r76     +1.9    0.0       +6.3    -         0        4,287
+R79  slice  6925561  ECO round 1   r76     +1.0    -         +8.6    -         0        -
+R79  slice  6925561  final         r76     +1.0    0.0       +8.6    -         0        -
+R79  slice  1372cba  sign-off      r76     +1.0    0.0       +8.6    -         0        4,241
 ===  =====  =======  ============  ======  ======  ========  ======  ========  =======  ==========
 
 The notes on single runs are listed below.
@@ -287,6 +301,17 @@ The notes on single runs are listed below.
   differ from commit d6443a3 only in the ECO. R75 is a round 1 of the slice's ECO on R72's
   route that routes only the changed nets, run outside the flow's build
   folder with the ECO script of commit b5dc120.
+- R76 is R73's routed database taken into the ECO on R72's slice, in a
+  build folder of its own. Its detail-route row gives OpenRCX slack read by
+  its ECO stage before repair, with the SPEF read before the SDC. Its round 1
+  ran at commit 16a7f29 and its round 2 and final stage at commit b9c1b56.
+  R78 is R76's round 1 with round 2 and the final stage run again at commit
+  ba3ed65, in the same folder.
+- R77 is R72's placement taken on from the tree stage at commit 16a7f29, in
+  a build folder of its own, with its route, ECO and sign-off at commit
+  b9c1b56 after a stop. Its sign-off was stopped after the slack check, so
+  its row gives no hold or area. R79 is R72's routed slice taken into the
+  ECO at commit 6925561, in a build folder of its own.
 - R66's detail-route row gives OpenRCX slack read by its ECO stage before
   repair. Its route ran at commit 9261549 and its ECO, final and sign-off at
   commit d1143b6, whose flow files differ only in the ECO.
@@ -403,6 +428,27 @@ minutes on 3 threads. Its verdict and its 16 recorded figures equal R69's,
 so ``runs/signoff.csv`` did not change::
 
     SIGNOFF PASS tmu_slice: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+``signoff run signoff/tmu_top.toml -j 8 --record`` on R73, started at commit
+478dc04, was stopped with its session after 16 groups; the groups that it
+had not reached ran at commit dca55d7 with ``--only`` (record r76, section
+1). Together they leave three items: hold -5.5 ps at FF on five ``pw_data``
+inputs, five slew pins and one port register 51.5 ps after the mean. The IR
+drop passed (VDD 1.25%, VSS 1.19%), so its pending row was removed.
+
+``signoff run signoff/tmu_top.toml -j 8 --record`` ran whole on R78, the
+top on R72's slice, at commit 1372cba in 38 minutes. Its verdict is SIGNOFF
+OPEN with 28 checks passed and electrical open on one slew pin
+(``place10761/Y``, 0.324 ns against 0.32 ns at SS). Setup is +1.9 ps at SS,
+hold +6.3 ps at FF, the port-register skew 39.5 ps and the IR drop 1.25% and
+1.19%::
+
+    SIGNOFF OPEN tmu_top (not signed off): 28 passed; open: electrical; not applicable: frozen, antenna, rebuilt, faults, record
+
+``signoff run signoff/tmu_slice.toml -j 4 --record`` ran whole on R79 at
+commit 1372cba in 23 minutes and gave SIGNOFF PASS with 28 checks passed
+(setup +1.0 ps, hold +8.6 ps). Its figures were not copied into
+``runs/signoff.csv``, which keeps those of R72, the slice under R78.
 
 3 RTL freeze
 ============

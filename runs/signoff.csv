@@ -19,16 +19,16 @@ tmu_top,bench_arbiter_cycles,25
 tmu_top,bench_last_arrival_cycle,672
 tmu_top,bench_load_cycles,2736
 tmu_top,bench_migrate_cycles,911
-tmu_top,cell_area_um2,4147.28
+tmu_top,cell_area_um2,4287.38
 tmu_top,core_area_um2,164898
 tmu_top,die_area_um2,164898
 tmu_top,excepted_endpoints,2008
 tmu_top,exceptions,18
-tmu_top,hold_slack_ns,-0.016394
+tmu_top,hold_slack_ns,0.006331
 tmu_top,max_delays_ns,0.909
 tmu_top,period_ns,0.909
-tmu_top,power_mw,350.96
-tmu_top,setup_slack_ns,-0.013065
+tmu_top,power_mw,351.102
+tmu_top,setup_slack_ns,0.00193
 tmu_top,synth_cells,24041
 tmu_top,timed_endpoints,41149
-tmu_top,wire_length_um,627201
+tmu_top,wire_length_um,635676
