@@ -17,19 +17,18 @@ flow on the ASAP7 kit at 1.1 GHz (909 ps) at SS.
 The routed slice (run R69): three term banks and the departing buffer above the
 four position banks, with the corridor between them, the two lane channels,
 and the port strip along the pin edge. M5 is closed over the pin side of each
-SRAM. The routed top (run R73) is in `runs/images/tmu_top_r73.png`, and the
-signed-off one (R63) in `runs/images/tmu_top_r63.png`.
+SRAM. The routed top of the latest sign-off run (R78) is in
+`runs/images/tmu_top_r78.png`.
 
 ## Targets and results
 
 The block is **not signed off**. The slice gives SIGNOFF PASS on its own
-(R69), and the top does not. The table compares the specification's targets
-with the latest measured figures and names the run of each (`runs/runs.rst`).
-The slice's sign-off figures come from R69 (recorded at commit e2c3b58, and
-again equal on R72, its rebuild from a clean checkout at commit 17bd5ce) and
-the top's from R63 (recorded at commit e5d2313, with R69's slice views, GDS
-and sign-off run). Both levels' recorded `signoff run` figures are in
-`runs/signoff.csv`. Flat figures come from R63's top with R69's slice.
+(R72), and the top gives SIGNOFF OPEN on one slew pin (R78). The table
+compares the specification's targets with the latest measured figures and
+names the run of each (`runs/runs.rst`). The slice's sign-off figures come
+from R72 (recorded at commit 17bd5ce, equal to R69's) and the top's from R78
+(recorded at commit 1372cba, with R72's slice views, GDS and sign-off run).
+Both levels' recorded `signoff run` figures are in `runs/signoff.csv`.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
@@ -41,26 +40,26 @@ and sign-off run). Both levels' recorded `signoff run` figures are in
 | Core clock at SS, placed top | 909 ps, WNS at most 45 ps short | WNS +4.0 ps | R25 |
 | Core clock at SS, top after the clock tree | 909 ps | WNS +0.3 ps, hold at FF +5.2 ps | R50 |
 | Core clock at SS, top on routed estimates after repair | 909 ps, hold at FF | WNS -4.8 ps, TNS -24.1 ps, hold at FF +5.5 ps (R59: -67.2 ps, -7,751.9 ps and +6.9 ps) | R63 |
-| Core clock, routed top at sign-off | 909 ps, hold at FF | WNS -13.1 ps on 1 endpoint, hold at FF -16.4 ps on 17, after a threshold-voltage ECO (R59: -94.9 ps and -7.7 ps; R25: -442.2 ps and -123.5 ps) | R63 |
-| Core clock, routed top at the flow's final stage | 909 ps, hold at FF | WNS -6.8 ps on 1 endpoint, hold at FF +3.1 ps, 5 slew pins (worst 0.354 ns), with both corners in one session; not yet signed off | R73 |
-| Core clock, flat across both levels | 909 ps, hold at FF | boundary setup +23.0 ps at SS and hold +10.1 ps at FF, skew between levels 91.0 to 99.3 ps against the project's 30 ps, top paths -47.0 ps at SS and -16.4 ps at FF, every driver annotated (R59 with R54: -173.5 ps, -11.75 ps, 125.1 ps) | R69, R63 |
+| Core clock, routed top at sign-off | 909 ps, hold at FF | WNS +1.9 ps at SS, hold +6.3 ps at FF, after the ECO's two rounds with port-branch delay cells (R63: -13.1 ps and -16.4 ps; R59: -94.9 ps and -7.7 ps) | R78 |
+| Core clock, routed top at the flow's final stage | 909 ps, hold at FF | WNS +2.7 ps, hold at FF +7.2 ps, 1 slew pin (0.324 ns), with both corners in one session and the SPEF read before the SDC (R73: -6.8 ps, +3.1 ps and 5 pins) | R78 |
+| Core clock, flat across both levels | 909 ps, hold at FF | every boundary item passes (boundary setup +31.1 ps at SS, hold +3.8 ps at FF), skew between levels 84.5 to 91.7 ps against the project's 30 ps, top paths -35.9 ps at SS (`dep_ready`, read against the flat SDC's reference register) and a slice path -8.2 ps at FF in flat timing (the slice alone passes with +6.3 ps), every driver annotated (R63 with R69: +23.0 ps, +10.1 ps, 91.0 to 99.3 ps) | R72, R78 |
 | Migration of 6,144 terms | at most 1,000 cycles | 911 cycles | bench, 4d31686 |
 | Position load, 1,024 writes | about 2,700 cycles | 2,736 cycles | bench, 4d31686 |
-| Cells in all, routed | about 178,000 | 269,462 standard cells without taps and fillers (slice 29,976, top 29,654); the growth over synthesis is led by hold cells in the slice (+3,576) and repair buffers in the top (+2,995) | R69, R63 |
+| Cells in all, routed | about 178,000 | 270,628 standard cells without taps and fillers (slice 29,976, top 30,820); the growth over synthesis is led by hold cells in the slice (+3,576) and repair buffers in the top (+3,827) | R72, R78 |
 | SRAMs | 65 | 65 | R04 |
-| SLVT share per level | at most 35% | slice 1.7%, top 1.8% (routed databases) | R69, R63 |
+| SLVT share per level | at most 35% | slice 1.7%, top 1.3% (routed databases) | R72, R78 |
 | Slice starting utilization | 52% | 51.3% of the row area | R16 |
 | Slice global route | no overflow | none, with M5 closed over 8 um of each SRAM's pin side | R43 |
 | Slice detailed route | no violation | none after the route stage (4,187 s on 5 threads; R72 951 s on 10) and the ECO's new route (4,046 s for the round; R72 1,167 s); sign-off's routing, LVS and DRC checks pass | R69, R72 |
 | Top global route | no overflow | none, before and after repair | R50 |
-| Top detailed route | no violation | none after the route stage (16,914 s on 10 threads) and the threshold-voltage ECO without pin swaps (commit 1c077d4); sign-off's routing, LVS and DRC checks pass | R63 |
+| Top detailed route | no violation | none after the route stage (R73, 4,868 s on 14 threads; R63 16,914 s on 10) and the ECO's routes of the changed nets only (1,026 nets in 4,106 s, then 14 in 3,676 s, on 8 threads); sign-off's routing, LVS and DRC checks pass | R73, R78 |
 | Channels between slices | at most 12 um | 11.95 um columns, 11.88 um rows | R25 |
 | Block aspect | 1.5:1 | 1.50:1 (497.34 x 331.56 um) | R25 |
-| Port-register skew | 5% of the period (45.5 ps) | slice passes, top 78.4 ps at SS (sign-off's clocks check; R59: 66.9 ps, R25: 117.5 ps) | R69, R63 |
-| Clock pin slew at TT | 60 ps | both pass | R69, R63 |
+| Port-register skew | 5% of the period (45.5 ps) | both pass, top 39.5 ps at SS (sign-off's clocks check; R73: 51.5 ps, R63: 78.4 ps) | R72, R78 |
+| Clock pin slew at TT | 60 ps | both pass (top 43.6 ps) | R72, R78 |
 | Coverage, lines and branches | 90% | slice 100% and 98.4%, top 100% and 99.3% | 89be772 |
 | Mutants | 26 of 30, 14 of 20 | slice 27 and 18, top 29 and 19 | 89be772 |
-| Static IR drop | 1% slice, 2% top | slice passes (VDD 0.44%, VSS 0.72%); top VDD 2.43% and VSS 2.68%, with each slice's own power counted for the first time (R59 without it: 1.14% and 1.28%); the same layout with the slice's supply pins in sections, as from commit a2906fa, 1.19% and 0.95% (sign-off's IR step repeated, not a sign-off run) | R69, R63 |
+| Static IR drop | 1% slice, 2% top | both pass: slice VDD 0.44%, VSS 0.72%; top VDD 1.25%, VSS 1.19%, with each slice counted at its own power and the slice abstract's supply pins in sections (R63, before the sections: 2.43% and 2.68%) | R72, R78 |
 | Layer RC table against OpenRCX | 5% | both levels pass: slice every layer from M2 to M5 within 3.1%, top every layer from M2 to M7 within 4.8% with the table fitted to R59 (R25's table had missed 4 of 12 figures on R59) | R69, R63 |
 | Stage margins | at most 20 ps optimistic | both pass: slice placement -0.1 ps, tree 1.0 ps, global route -25.6 ps after its 15 ps margin (R69); top placement 16.5 ps, tree -11.0 ps, global route 8.3 ps, without margins (R63) | R69, R63 |
 
@@ -76,119 +75,86 @@ sign-off's SS parasitics that spread is 39.3 ps in the slice (368.1 to
 
 ## Status
 
-The recorded sign-off runs are R69 (slice, recorded at commit e2c3b58) and
-R63 (top, recorded at commit e5d2313). R69 gives **SIGNOFF PASS** for
-`tmu_slice`: setup at SS +2.3 ps, hold at FF +6.3 ps, no pin over a slew
-or capacitance limit, and routing, LVS, DRC, clocks and the IR drop pass.
-R72 built the slice again from a clean checkout on 10 threads in 59 minutes
-to GDS, and every stage figure, its SIGNOFF PASS (recorded at commit
-17bd5ce) and its recorded figures equal R69's.
-R63, the top on R69's slice views, GDS and passing run, gives SIGNOFF OPEN
-with 25 checks passed, routing, LVS, parasitics, DRC, crossings, bench and
-levels among them. The IR drop (VDD 2.43%, VSS 2.68%), slack (setup
--13.1 ps, hold -16.4 ps at FF), port-register skew (78.4 ps) and electrical
-(273 slew pins) stay open on their rows.
+The recorded sign-off runs are R72 for the slice (recorded at commit 17bd5ce,
+with figures equal to R69's) and R78 for the top (recorded at commit
+1372cba, on R72's slice views, GDS and passing run). R72 gives **SIGNOFF
+PASS** for `tmu_slice`: setup at SS +2.3 ps, hold +6.3 ps at FF, no pin over
+a slew or capacitance limit, and routing, LVS, DRC, clocks and the IR drop
+pass. R78 gives **SIGNOFF OPEN** for `tmu_top`, with 28 checks passed and
+one open: a single pin over the slew limit (`place10761/Y`, 0.324 ns
+against 0.32 ns at SS). Setup +1.9 ps at SS, hold +6.3 ps at FF, port-register
+skew 39.5 ps against 45.5 ps, the IR drop (VDD 1.25%, VSS 1.19%), routing,
+LVS, DRC, crossings, gate-level simulation and levels pass. The block is
+therefore not yet signed off.
 
-R70 (commit fcc80f2) and R71 (commit c8744e2), tops on R69's slice, address
-those four items: the slice's abstract gives its supply pins in sections,
-each multicast channel's clock gates share one clock trunk, and the global
-route keeps a 20% slew margin. R71's global route read setup -3.6 ps (TNS
--10.0 ps), hold +3.8 ps at FF, no overflow and no slew pin on its new route
-(R63: -4.8 ps, -24.1 ps and +5.5 ps), and its detailed route ended without
-violation. Its ECO stage then read setup -146.7 ps, hold -22.0 ps at FF and
-253 slew pins on OpenRCX, before the build folder was lost with its machine,
-so R71 has no sign-off. Their figures are in
-`runs/r70_supply_pins_and_trunks.rst`.
+R78 is R73's routed top (commit d6443a3, the fanout limit of 32 loads in the
+placement and tree repairs) taken through the ECO of the following commits:
 
-R73 (commit d6443a3), the top on R72's slice, adds a fanout limit of 32 loads
-to the repairs of the placement and tree stages. Without it the spine's
-select and enable nets of the wide words reach up to 158 loads on a single
-repair buffer, which is where R63's slew pins and R71's worst routed setup
-path lay. Its tree stage reads setup +0.1 ps and hold -2.9 ps at FF, and its
-port registers lie within 36.3 ps of their mean on estimates. Its global
-route reads setup -17.0 ps (TNS -62.8 ps, a register read in `u_regs`),
-hold +1.4 ps at FF and no overflow. Its detailed route ended without
-violation in 4,868 s on 14 threads, and OpenRCX then read setup -62.3 ps,
-hold -8.6 ps at FF and 86 slew pins before the ECO (R71: -146.7 ps,
--22.0 ps and 253).
+- 16a7f29: the ECO and final stages read their parasitics before the SDC.
+  The SDC's port budgets count from the register nearest the mean clock
+  arrival, chosen as the SDC is read, and read first it was chosen on clock
+  nets without wires. On R73's final database at FF alone the worst input
+  hold read -16.2 ps in the old order and -5.46 ps in the new one, sign-off's
+  figure to the picosecond on the same reference register. Hold misses that
+  the resizer leaves on input-port paths get HB1xp67 cells on the port's own
+  branch (19 in R76's round 1).
+- b9c1b56: round 2 at the top repairs and routes its changed nets, and first
+  moves the clock leaf of any late port register to a faster threshold
+  voltage, as `port_clock.tcl` finds it in each signed-off mode at each
+  corner alone (`clkbuf_leaf_124_clk_regs`, which had put
+  `u_mc_pipe.valid_2_reg` 51.5 ps after the mean in R73's sign-off).
+- ba3ed65: the top's ECO repairs setup to a 3 ps margin, and drivers still
+  over the slew limit after the design-rule repair move to SLVT once more.
 
-From commit b5dc120 the top's ECO adds hold cells and slew buffers in round 1
-and routes only the nets that changed, keeping every other wire. The same
-round on R72's slice (R75) routed its 602 changed nets without violation and
-read +1.3 ps of setup and +9.9 ps of hold at FF after it. R73's round 1
-added 343 hold cells and 25 slew buffers and routed its 806 changed nets
-without violation, after which OpenRCX read setup -6.7 ps and hold +3.1 ps
-at FF with both corners loaded. Its final stage reads setup -6.8 ps on one
-endpoint (`dep_ready`), hold +3.1 ps and 5 slew pins. R73's sign-off run was
-running at this landing. The project's cell count, scan shift through all 37
-chains and four-state run pass on R73 with R72's slice, and flat timing,
-stage margins and layout figures, which read sign-off's parasitics, have not
-been run on it. R74 tried leaf buffers of their own for the
-port registers, which widened their spread to 57.9 ps, and was withdrawn.
-Their figures are in `runs/r72_rebuild_and_fanout.rst`.
+R73's own sign-off, which ran in two parts (commits 478dc04 and dca55d7),
+missed on three items only: hold -5.5 ps at FF on five `pw_data` inputs,
+five slew pins and that one late register; its IR step passed (1.25%,
+1.19%), and the IR row was removed. The project's cell count, scan shift
+through all 37 chains and four-state run pass on R78 with R72's slice. The
+figures are in `runs/r76_parasitics_order_and_ports.rst`.
 
-R69 is the slice on R66's clock tree with a 20% slew margin in the global
-route's repair, in both of its sessions. No pin was over the slew limit on
-OpenRCX after the route, where R66 had 33. The ECO's first round repaired
-setup by threshold-voltage swaps and hold with 300 buffers, and routed every
-net again, cleanly. Its second round swaps threshold voltages only and routes
-nothing, because a new route for R67's 4 changed nets did not converge and a
-route of those nets alone stopped on a pin of an untouched flop (R68). The
-faults of such a round that R69 and R63 showed are fixed: the resizer's swap
-took cells to other outlines and swapped pins, and a swap within the
-incremental global route destroyed the swapped cells' wires.
-
-R63 is the top with signal wires estimated with the RC table's fitted mean,
-the table fitted again to R59, the departure merge's shorter `dep_ready`
-path and a shift-mode exception at the reset synchronizers' first stages.
-Its global route read -4.8 ps where R59's read -67.2 ps, and its detailed
-route ended without violation in 16,914 s on 10 threads. OpenRCX then read
-setup -80.8 ps, hold -16.4 ps at FF and 484 slew pins. The top's ECO swaps
-threshold voltages only, since its route takes hours, and brought sign-off's
-setup to -13.1 ps and the slew pins to 273.
+The flow at the landing commit builds the slice as R79, not R72: R79 is
+R72's routed slice taken through the ECO in the new order, and gives
+**SIGNOFF PASS** on its own (setup +1.0 ps, hold +8.6 ps, commit 1372cba).
+The same order at the tree and global-route stages (R77) made the slice's
+global route worse and its sign-off miss setup by 6.6 ps, and was taken
+back (commit 6925561). A top on R79's slice has not been built.
 
 Closed: the specification, the RTL of every unit with all 65 SRAMs, the
 self-checking testbench and its reference model (all runs passing under
 `signoff run` at both levels, with coverage and mutants), constraints for the
 func, capture and shift modes, the flow's stages from synthesis to GDS with
-the ECO in the chain (the final stage reads `5_eco2.odb`), and the slice's
-sign-off (R69). The top's crossings, routing, LVS, DRC and levels pass
-(R63), and so do its stage margins, RC table and layout figures. The size
-check passes (202,954 cells in all against the plan as corrected at RTL
-freeze, +0.0%; the original estimate was about 178,000, +14.0%). `make
-handoff` writes the hand-off views of both levels (section Building). The
-project's own checks on R63 with R69 pass:
-scan shift through the top's 37 chains (its 5 own chains with 5,863 scan
-flops, and the slices' chains through their pins), the four-state run of the
-top's netlist with the slice netlists, the cell count and SLVT share, and the
-top's stage margins, RC table and layout figures. On R69 the slice's RC
-table, stage margins, layout figures (utilization 91.5%) and scan shift
-through its 4 chains pass. Flat timing fails (Open, below).
+the ECO in the chain (the final stage reads `5_eco2.odb`), the slice's
+sign-off (R72, and R79 at the landing commit), and at the top every sign-off
+check but electrical (R78): slack, clocks, IR, routing, LVS, DRC, crossings,
+gate-level simulation and levels. The size check passes (202,825 cells in all
+against the plan as corrected at RTL freeze, -0.1%; the original estimate
+was about 178,000, +13.9%). `make handoff` writes the hand-off views of both
+levels (section Building). On R63 with R69 the top's stage margins, RC table
+and layout figures pass, and on R69 the slice's RC table, stage margins,
+layout figures (utilization 91.5%) and scan shift through its 4 chains pass;
+none of these four has been run on R78.
 
 Open, each with its figure in `signoff/pending`:
 
-- Top timing, slew and skew at sign-off (R63): setup -13.1 ps at one
-  multicast gate enable, hold -16.4 ps at FF on 17 scan inputs between
-  multicast gate groups, 273 slew pins and 78.4 ps of port-register skew.
-  R73 carries the clock trunks, the slew margin, the fanout limit and the
-  ECO that adds hold cells and routes the changed nets alone, and its final
-  stage reads setup -6.8 ps on one `dep_ready` path, hold +3.1 ps at FF and
-  5 slew pins, with both corners in one session. Its sign-off is still to be
-  read. The flow's repairs load both corners, where the port budgets'
-  reference register differs from sign-off's one-corner choice: at R73's
-  global route `pw_data[31]` read +2.0 ps of hold with both and -8.7 ps at
-  FF alone, and the hold repair there stops short of its margin (RSZ-0064).
-  In a tree-stage trial on the slice's early views the same `in_data` D pin
-  ended a reset path with 36 ps of setup slack, which a hold cell at that
-  pin would use up. A hold repair in a session of the FF corner alone, with
-  delay cells on the port branch, is still to be made.
-- The top's IR drop, 2.43% on VDD and 2.68% on VSS against 2%, now that each
-  slice counts with its own power (R63). Sign-off's IR step, repeated on the
-  same layout with the slice's supply pins in sections, gives 1.19% and
-  0.95%, and R70, R71 and R73 are built on that abstract, with no sign-off
-  run yet.
+- The top's last slew pin (R78): `place10761/Y`, a BUFx2 SLVT that drives
+  four slice inputs over about 220 um, at 0.324 ns against 0.32 ns. It was
+  within the limit until round 2's new route of 14 nearby nets, and being
+  SLVT it needs a larger cell and a new route of its two nets. A trial with
+  a 20% margin in the ECO's design-rule repair found the same 40 pins as the
+  10% margin and was stopped; the next step is an ECO step that upsizes
+  drivers near the limit after the threshold-voltage pass.
+- Flat timing on R78 with R72's slice (sign-off's parasitics of both levels),
+  13 of 54 items fail: every boundary item passes (setup +31.1 ps at SS,
+  hold +3.8 ps at FF), and every driver is annotated. The skew between the
+  levels is 84.5 to 91.7 ps against the project's 30 ps; it includes the
+  slice's own spread of 90.7 ps between its earliest and latest registers
+  (302.9 to 393.6 ps at SS, R69). A `dep_ready` path reads -35.9 ps at SS
+  against the flat SDC's reference register, which the top alone passes,
+  and a scan input inside slice 4 reads -8.2 ps of hold at FF, where the
+  slice alone reads +6.3 ps.
 - The slice's insertion delay, 368.1 to 407.5 ps at its port registers at SS
-  (mean 386.5 ps, R69; R66 365.1 ps) against the plan's 250 ps, which the top's tree must
+  (mean 386.5 ps, R69) against the plan's 250 ps, which the top's tree must
   lead by and which costs the top's port paths OCV. Three attempts: gates
   held off the tree, which no tap reached in time (R48); ICGx4 gates, 21 ps
   earlier (R61, now the setting); a larger sink cluster, no further gain
@@ -197,24 +163,27 @@ Open, each with its figure in `signoff/pending`:
   on the term banks' write data that R66's worst setup path still carried.
   Chains stitched by clock gate removed 2,700 buffers but overflowed the
   global route (R35) and were withdrawn.
-- Flat timing on R63 with R69: every boundary path passes, and the skew
-  between the levels is 91.0 to 99.3 ps against 30 ps. It includes the
-  slice's own spread of 90.7 ps between its earliest and latest registers
-  (302.9 to 393.6 ps at SS, R69).
+
+Earlier tops: R63 (commit e5d2313, SIGNOFF OPEN on slack, clocks,
+electrical and IR) is in `runs/r63_margins_and_estimates.rst`; R70 and R71
+(supply pins in sections, clock trunks, slew margin) in
+`runs/r70_supply_pins_and_trunks.rst`; R72 to R75 (slice rebuild, fanout
+limit, ECO of changed nets) in `runs/r72_rebuild_and_fanout.rst`.
 
 ## Release 1.0
 
 Release 1.0 is not yet cut. It is to be the first commit at which one
 `make signoff` from a clean checkout has rebuilt both levels to GDS, with the
-ECO's two rounds, and recorded `signoff run` at both, with the table above
-corrected from that run. No such run has been made. The slice now takes
-about an hour to GDS with its ECO on 10 threads (R72), and the top about 40
-minutes to its global route (R73) and about three hours for its detailed
-route on 14 threads (R71), so the release run is to continue over two
-sessions from the saved stage databases. Until then the
-best routed databases are R69 for the slice, which signs off, and R63 for
-the top, whose figures this README gives, and the block is not signed off.
-Closed and open items are those of the Status section above.
+ECO's two rounds, and recorded `signoff run` at both with SIGNOFF PASS, with
+the table above corrected from that run. No such run has been made. The
+slice takes about an hour to GDS with its ECO on 10 threads (R72), and the
+top about 40 minutes to its global route (R73), 81 minutes for its detailed
+route on 14 threads (R73) and two hours for the ECO's two rounds on 8
+threads (R76, R78), so the release run is to continue over two sessions from
+the saved stage databases. Until then the best routed databases are R72 for
+the slice, which signs off, and R78 for the top, whose figures this README
+gives, and the block is not signed off. Closed and open items are those of
+the Status section above.
 
 ## RTL freeze
 
@@ -234,7 +203,7 @@ alone decides sign-off), `openroad`, `yosys` with `read_slang`, `verilator`,
 |---|---|
 | `make ci` | the test command: sign-off's lock, design, bench, coverage and mutants checks at both levels, the slice flow through global placement, the early sign-off runs and the floorplan check |
 | `make gds-tmu_slice` | the slice from synthesis to GDS in `build/flow/tmu_slice/` (stages `synth`, `floorplan`, `pdn`, `gpl`, `place`, `cts`, `grt`, `route`, `eco` in two rounds, `final`, `gds`) |
-| `make eco-tmu_slice` | two rounds, each on an OpenRCX extraction made in a session of its own: round 1 repairs by threshold-voltage swaps, sizing and buffers and routes every net again on its guides where a net changed (`5_eco.odb`), round 2 swaps threshold voltages only and routes nothing (`5_eco2.odb`); `final` reads the second, and the top's rounds both swap threshold voltages only |
+| `make eco-tmu_slice` | two rounds, each on an OpenRCX extraction made in a session of its own and read before the SDC: round 1 repairs by threshold-voltage swaps, sizing, buffers, hold cells and delay cells on input-port branches and routes every net again on its guides where a net changed (`5_eco.odb`); round 2 first moves the clock leaves of late port registers to a faster threshold voltage (`port_clock.tcl`), then swaps threshold voltages only and routes nothing (`5_eco2.odb`); `final` reads the second. At the top (`make eco-tmu_top`) both rounds repair and route only the nets that changed |
 | `make views-tmu_slice` | the slice's abstract and one Liberty a corner for the top, from its final database (`VIEW_SOURCE=4_cts` for an early top) |
 | `make gds-tmu_top` | the top from synthesis to GDS in `build/flow/tmu_top/` |
 | `make signoff` | both levels to GDS, `signoff run` at each level, and the project's own checks (`make own-checks`) |
