@@ -92,8 +92,8 @@ placement and tree repairs) taken through the ECO of the following commits:
 
 - 16a7f29: the ECO and final stages read their parasitics before the SDC.
   The SDC's port budgets count from the register nearest the mean clock
-  arrival, chosen as the SDC is read, and read first it was chosen on clock
-  nets without wires. On R73's final database at FF alone the worst input
+  arrival, chosen as the SDC is read; read before the parasitics, the SDC
+  chose it on clock nets without wires. On R73's final database at FF alone the worst input
   hold read -16.2 ps in the old order and -5.46 ps in the new one, sign-off's
   figure to the picosecond on the same reference register. Hold misses that
   the resizer leaves on input-port paths get HB1xp67 cells on the port's own
@@ -142,8 +142,10 @@ Open, each with its figure in `signoff/pending`:
   within the limit until round 2's new route of 14 nearby nets, and being
   SLVT it needs a larger cell and a new route of its two nets. A trial with
   a 20% margin in the ECO's design-rule repair found the same 40 pins as the
-  10% margin and was stopped; the next step is an ECO step that upsizes
-  drivers near the limit after the threshold-voltage pass.
+  10% margin and was stopped (R80). R81, on the branch `trial-eco-upsize`,
+  gives the top's ECO a step that takes buffers within 30 ps of the limit
+  to the next drive strength, on R76's round 1; it had not finished at this
+  landing and is not part of the main branch.
 - Flat timing on R78 with R72's slice (sign-off's parasitics of both levels),
   13 of 54 items fail: every boundary item passes (setup +31.1 ps at SS,
   hold +3.8 ps at FF), and every driver is annotated. The skew between the
