@@ -134,6 +134,17 @@ count as hold cells from commit 6bb4e47::
     SCAN PASS  0 failed      (37 chains, 5,863 scan flops, 1,564 shift cycles)
     XPROP PASS  0 failed     (netlists of both levels, 2,400 cycles)
 
+The stage margins, RC table and layout figures, run on R78 with sign-off's
+parasitics, pass as well: placement -0.6 ps, tree -1.8 ps and global route
+-18.9 ps of optimism against sign-off's +1.9 ps (limit 20 ps); every layer
+from M2 to M7 within 2.7% of the table; the channels 11.95 and 11.88 um; and
+the port registers at SS spread 70.9 ps (576.0 to 646.9 ps; R63 110.8 ps),
+a diagnostic without a limit. Flat timing on R78 with R72's slice passes
+every boundary item (setup +31.1 ps at SS, hold +3.8 ps at FF) and fails 13
+of 54 items: the skew between the levels (84.5 to 91.7 ps against 30 ps), a
+``dep_ready`` path at SS against the flat SDC's reference register
+(-35.9 ps), and a scan input inside slice 4 at FF (-8.2 ps).
+
 The picture of the routed top is ``runs/images/tmu_top_r78.png``.
 
 ``signoff run signoff/tmu_top.toml -j 8 --record`` ran whole on R78 at

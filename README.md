@@ -60,8 +60,8 @@ Both levels' recorded `signoff run` figures are in `runs/signoff.csv`.
 | Coverage, lines and branches | 90% | slice 100% and 98.4%, top 100% and 99.3% | 89be772 |
 | Mutants | 26 of 30, 14 of 20 | slice 27 and 18, top 29 and 19 | 89be772 |
 | Static IR drop | 1% slice, 2% top | both pass: slice VDD 0.44%, VSS 0.72%; top VDD 1.25%, VSS 1.19%, with each slice counted at its own power and the slice abstract's supply pins in sections (R63, before the sections: 2.43% and 2.68%) | R72, R78 |
-| Layer RC table against OpenRCX | 5% | both levels pass: slice every layer from M2 to M5 within 3.1%, top every layer from M2 to M7 within 4.8% with the table fitted to R59 (R25's table had missed 4 of 12 figures on R59) | R69, R63 |
-| Stage margins | at most 20 ps optimistic | both pass: slice placement -0.1 ps, tree 1.0 ps, global route -25.6 ps after its 15 ps margin (R69); top placement 16.5 ps, tree -11.0 ps, global route 8.3 ps, without margins (R63) | R69, R63 |
+| Layer RC table against OpenRCX | 5% | both levels pass: slice every layer from M2 to M5 within 3.1% (R69); top every layer from M2 to M7 within 2.7% on R78, with the table fitted to R59 | R69, R78 |
+| Stage margins | at most 20 ps optimistic | both pass: slice placement -0.1 ps, tree 1.0 ps, global route -25.6 ps after its 15 ps margin (R69); top placement -0.6 ps, tree -1.8 ps, global route -18.9 ps against R78's sign-off, without margins (R63: 16.5, -11.0 and 8.3 ps) | R69, R78 |
 
 The port-register skew is sign-off's figure, the largest distance of a port
 register's clock arrival from the mean arrival of the registers on port paths,
@@ -71,7 +71,8 @@ is reached from an input port, or whose output reaches an output port, through
 combinational cells alone, times its clock pin midway between the early and
 late arrival, and gives the spread from the earliest to the latest. On
 sign-off's SS parasitics that spread is 39.3 ps in the slice (368.1 to
-407.5 ps, R69) and 110.8 ps in the top (537.1 to 647.9 ps, R63).
+407.5 ps, R69) and 70.9 ps in the top (576.0 to 646.9 ps, R78; R63
+110.8 ps).
 
 ## Status
 
@@ -130,10 +131,10 @@ check but electrical (R78): slack, clocks, IR, routing, LVS, DRC, crossings,
 gate-level simulation and levels. The size check passes (202,825 cells in all
 against the plan as corrected at RTL freeze, -0.1%; the original estimate
 was about 178,000, +13.9%). `make handoff` writes the hand-off views of both
-levels (section Building). On R63 with R69 the top's stage margins, RC table
-and layout figures pass, and on R69 the slice's RC table, stage margins,
-layout figures (utilization 91.5%) and scan shift through its 4 chains pass;
-none of these four has been run on R78.
+levels (section Building). On R78 the top's stage margins, RC table and
+layout figures pass (channels 11.95 and 11.88 um), and on R69 the slice's
+RC table, stage margins, layout figures (utilization 91.5%) and scan shift
+through its 4 chains pass.
 
 Open, each with its figure in `signoff/pending`:
 
