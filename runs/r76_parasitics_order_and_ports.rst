@@ -135,9 +135,9 @@ count as hold cells from commit 6bb4e47::
     XPROP PASS  0 failed     (netlists of both levels, 2,400 cycles)
 
 The stage margins, RC table and layout figures, run on R78 with sign-off's
-parasitics, pass as well: placement -0.6 ps, tree -1.8 ps and global route
+parasitics, pass as well: R73's placement -0.6 ps, tree -1.8 ps and global route
 -18.9 ps of optimism against sign-off's +1.9 ps (limit 20 ps); every layer
-from M2 to M7 within 2.7% of the table; the channels 11.95 and 11.88 um; and
+from M2 to M7 within 3.6% of the table; the channels 11.95 and 11.88 um; and
 the port registers at SS spread 70.9 ps (576.0 to 646.9 ps; R63 110.8 ps),
 a diagnostic without a limit. Flat timing on R78 with R72's slice passes
 every boundary item (setup +31.1 ps at SS, hold +3.8 ps at FF) and fails 13

@@ -60,8 +60,8 @@ Both levels' recorded `signoff run` figures are in `runs/signoff.csv`.
 | Coverage, lines and branches | 90% | slice 100% and 98.4%, top 100% and 99.3% | 89be772 |
 | Mutants | 26 of 30, 14 of 20 | slice 27 and 18, top 29 and 19 | 89be772 |
 | Static IR drop | 1% slice, 2% top | both pass: slice VDD 0.44%, VSS 0.72%; top VDD 1.25%, VSS 1.19%, with each slice counted at its own power and the slice abstract's supply pins in sections (R63, before the sections: 2.43% and 2.68%) | R72, R78 |
-| Layer RC table against OpenRCX | 5% | both levels pass: slice every layer from M2 to M5 within 3.1% (R69); top every layer from M2 to M7 within 2.7% on R78, with the table fitted to R59 | R69, R78 |
-| Stage margins | at most 20 ps optimistic | both pass: slice placement -0.1 ps, tree 1.0 ps, global route -25.6 ps after its 15 ps margin (R69); top placement -0.6 ps, tree -1.8 ps, global route -18.9 ps against R78's sign-off, without margins (R63: 16.5, -11.0 and 8.3 ps) | R69, R78 |
+| Layer RC table against OpenRCX | 5% | both levels pass: slice every layer from M2 to M5 within 3.1% (R69); top every layer from M2 to M7 within 3.6% on R78, with the table fitted to R59 | R69, R78 |
+| Stage margins | at most 20 ps optimistic | both pass: slice placement -0.1 ps, tree 1.0 ps, global route -25.6 ps after its 15 ps margin (R69); top placement -0.6 ps, tree -1.8 ps, global route -18.9 ps, R73's stages against R78's sign-off, without margins (R63: 16.5, -11.0 and 8.3 ps) | R69, R78 |
 
 The port-register skew is sign-off's figure, the largest distance of a port
 register's clock arrival from the mean arrival of the registers on port paths,
