@@ -127,8 +127,8 @@ $(FLOW)/$(1)/4_cts.odb: $(FLOW)/$(1)/4_cts.stamp
 	LEVEL=$(1) $$(OPENROAD) -log $(FLOW)/$(1)/logs/4_cts.log flow/scripts/cts.tcl
 
 # The repaired level is routed again in a session of its own (grt_route.tcl).
-$(FLOW)/$(1)/5_grt_repair.stamp: flow/scripts/grt.tcl flow/scripts/grt_common.tcl flow/scripts/open.tcl \
-    $$(CONFIG_$(1)) $$(SDC_$(1)) flow/tech/rc_$(1).tcl $$(VIEWS_$(1)) $(FLOW)/$(1)/4_cts.odb FORCE
+$(FLOW)/$(1)/5_grt_repair.stamp: flow/scripts/grt.tcl flow/scripts/grt_common.tcl flow/scripts/keep_gates.tcl \
+    flow/scripts/open.tcl $$(CONFIG_$(1)) $$(SDC_$(1)) flow/tech/rc_$(1).tcl $$(VIEWS_$(1)) $(FLOW)/$(1)/4_cts.odb FORCE
 	@$$(STAMP) $$@ $$(filter-out FORCE,$$^)
 
 $(FLOW)/$(1)/5_grt_repair.odb: $(FLOW)/$(1)/5_grt_repair.stamp
@@ -158,8 +158,9 @@ $(FLOW)/$(1)/5_route_spef.stamp: flow/scripts/extract.tcl flow/scripts/open.tcl 
 $(FLOW)/$(1)/5_route.spef: $(FLOW)/$(1)/5_route_spef.stamp
 	LEVEL=$(1) $$(OPENROAD) -log $(FLOW)/$(1)/logs/5_extract.log flow/scripts/extract.tcl
 
-$(FLOW)/$(1)/5_eco.stamp: flow/scripts/eco.tcl flow/scripts/open.tcl $$(CONFIG_$(1)) $$(SDC_$(1)) \
-    flow/tech/rc_$(1).tcl $$(VIEWS_$(1)) $(FLOW)/$(1)/5_route.odb $(FLOW)/$(1)/5_route.spef FORCE
+$(FLOW)/$(1)/5_eco.stamp: flow/scripts/eco.tcl flow/scripts/keep_gates.tcl flow/scripts/open.tcl \
+    $$(CONFIG_$(1)) $$(SDC_$(1)) flow/tech/rc_$(1).tcl $$(VIEWS_$(1)) $(FLOW)/$(1)/5_route.odb \
+    $(FLOW)/$(1)/5_route.spef FORCE
 	@$$(STAMP) $$@ $$(filter-out FORCE,$$^)
 
 $(FLOW)/$(1)/5_eco.odb: $(FLOW)/$(1)/5_eco.stamp
@@ -176,8 +177,8 @@ $(FLOW)/$(1)/5_eco.spef: $(FLOW)/$(1)/5_eco_spef.stamp
 
 # It starts with the clock leaves of late port registers, found in each
 # signed-off mode at each corner alone (port_clock.tcl).
-$(FLOW)/$(1)/5_eco2.stamp: flow/scripts/eco.tcl flow/scripts/port_clock.tcl flow/scripts/open.tcl \
-    $$(CONFIG_$(1)) $$(SDC_$(1)) flow/tech/rc_$(1).tcl $$(VIEWS_$(1)) $(FLOW)/$(1)/5_eco.odb \
+$(FLOW)/$(1)/5_eco2.stamp: flow/scripts/eco.tcl flow/scripts/keep_gates.tcl flow/scripts/port_clock.tcl \
+    flow/scripts/open.tcl $$(CONFIG_$(1)) $$(SDC_$(1)) flow/tech/rc_$(1).tcl $$(VIEWS_$(1)) $(FLOW)/$(1)/5_eco.odb \
     $(FLOW)/$(1)/5_eco.spef FORCE
 	@$$(STAMP) $$@ $$(filter-out FORCE,$$^)
 
@@ -256,8 +257,24 @@ test-check-floorplan: $(FLOW)/tmu_slice/4_gpl.odb
 	grep -q "FAIL  pin_sides" $(FLOW)/tmu_slice/logs/check_floorplan_faults.log
 	grep -q "FAIL  chain_0" $(FLOW)/tmu_slice/logs/check_floorplan_faults.log
 
+# The design repair must buffer a net with kept clock gates among its loads
+# once their other inputs have buffers of their own, and must stop on it
+# without them (tests/cases).
+.PHONY: test-keep-gates
+test-keep-gates: $(FLOW)/tmu_slice/4_gpl.odb
+	LEVEL=tmu_slice DB=$< KEEP_CASE=isolated $(OPENROAD) \
+	  -log $(FLOW)/tmu_slice/logs/keep_gates_isolated.log tests/cases/keep_gates.tcl
+	grep -q "keep_gates: isolated, 44 gates kept, repair finished" $(FLOW)/tmu_slice/logs/keep_gates_isolated.log
+	! LEVEL=tmu_slice DB=$< KEEP_CASE=bare $(OPENROAD) \
+	  -log $(FLOW)/tmu_slice/logs/keep_gates_bare.log tests/cases/keep_gates.tcl
+	grep -q "ERROR RSZ-3006" $(FLOW)/tmu_slice/logs/keep_gates_bare.log
+	! LEVEL=tmu_slice DB=$< KEEP_CASE=unisolated $(OPENROAD) \
+	  -log $(FLOW)/tmu_slice/logs/keep_gates_unisolated.log tests/cases/keep_gates.tcl
+	grep -q "has no buffer of its own" $(FLOW)/tmu_slice/logs/keep_gates_unisolated.log
+
 # Function first, then the slice to global placement, the constraints of
-# both levels and the slice floorplan. Each step stops the target on failure.
+# both levels, the slice floorplan and the repair with kept clock gates. Each
+# step stops the target on failure.
 ci:
 	$(SIGNOFF) signoff/tmu_slice.toml --only lock,design,bench,mutants,coverage \
 	  --out build/signoff/ci_slice_function -j $(THREADS)
@@ -271,6 +288,7 @@ ci:
 	  --out build/signoff/ci_top_early -j $(THREADS)
 	$(MAKE) check-floorplan
 	$(MAKE) test-check-floorplan
+	$(MAKE) test-keep-gates
 
 # =============================================================================
 # Own checks

@@ -111,8 +111,15 @@ least resistance. The stage then repairs design rules, setup and hold on
 routed estimates within an incremental global route and writes
 ``5_grt_repair.odb``. At the top, clock gates and the nets on their enables
 are kept from that repair, because OpenROAD's incremental router stopped on
-them with an edge usage of 65,535 (GRT-0229, runs R45 and R49), and the ECO
-repairs what is left on those nets. The end of the incremental route puts
+them with an edge usage of 65,535 (GRT-0229, runs R45 and R49). The ECO
+keeps them in the same way. The resizer cannot buffer a net that has
+a kept load (RSZ-3006), and the gates' scan enables are such nets. Each
+other input of a kept gate is therefore first given a BUFx2 of its own
+beside the gate (``gate_input_*``), whose short net is kept as well, and the
+ECO stops on a kept gate without one. A test on the placed slice
+(``make test-keep-gates``, part of ``make ci``) repairs with a fanout limit
+of 16 and the slice's 44 gates kept. It must finish with the buffers and
+must stop on RSZ-3006 without them. The end of the incremental route puts
 repaired nets back on M2 and M3 (run R53), so a second session routes the
 repaired level again from scratch, with the critical nets chosen on placement
 estimates, and writes ``5_grt.odb`` and its guides. Antennas are checked
@@ -608,8 +615,9 @@ The fanout limit is the flow's own and is not in the SDC. Without it the
 spine's select and enable nets of the wide words reach up to 158 loads, each
 on one placement repair buffer, and seven of R63's such nets (65 to 91 loads)
 held 250 of its 273 slew pins. The
-global route's repair runs without the limit, because it keeps the multicast
-gates and cannot buffer their scan enables (RSZ-3006).
+global route's repair runs without the limit, as in R73. It was left out
+there while the kept gates' scan enables could not be buffered (RSZ-3006),
+and no run has tried it since those inputs got buffers of their own.
 
 3.6 Scan chains
 ---------------

@@ -25,10 +25,11 @@ PHYSICAL_NAME = re.compile(r"^(TAPCELL|FILLER|DECAP)")
 # clktrunk_*. A split-load buffer can carry no number at all (split in
 # R25), a wire-length repair is named max_length* (R63) and a fanout repair
 # fanout* (R73). The ECO's delay cells on input-port branches are
-# port_hold_* (R76), with a number that insert_buffer appends.
+# port_hold_* (R76), with a number that insert_buffer appends, and the
+# buffers on the other inputs of kept clock gates gate_input_*.
 INSERTED = [
     ("port buffers",                     re.compile(r"^(input|output)\d+$")),
-    ("repair buffers",                   re.compile(r"^(place|rebuffer|split|wire|load_slew|max_length|fanout)\d*$")),
+    ("repair buffers",                   re.compile(r"^((place|rebuffer|split|wire|load_slew|max_length|fanout)\d*|gate_input_\d+)$")),
     ("repair clones",                    re.compile(r"^clone\d+$")),
     ("hold cells",                       re.compile(r"^(hold\d+|port_hold_\d+)$")),
     ("clock tree buffers and inverters", re.compile(r"^(clkbuf|clkinv|delaybuf|clktap|clkdelay|clktrunk)_\S+$")),

@@ -3,6 +3,7 @@
 # -----------------------------------------------------------------------------
 
 source [file join [file dirname [info script]] open.tcl]
+source [file join [file dirname [info script]] keep_gates.tcl]
 
 set stage_start [clock seconds]
 
@@ -376,21 +377,9 @@ if {$setup_before < 0 || $hold_before < 0 || [llength $drc_nets] > 0
   set repaired 1
 
   # Clock gates and their enable nets are kept where the level says so, for
-  # the router fault named in the global-route stage (GRT-0229).
-  set kept {}
-  foreach inst [$block getInsts] {
-    if {![info exists keep_clock_gates] || !$keep_clock_gates
-        || ![string match ICG* [[$inst getMaster] getName]]} {
-      continue
-    }
-    set net [[$inst findITerm ENA] getNet]
-    foreach object [list $inst $net] {
-      if {![$object isDoNotTouch] && $object ni $kept} {
-        $object setDoNotTouch 1
-        lappend kept $object
-      }
-    }
-  }
+  # the router fault named in the global-route stage (GRT-0229). Their other
+  # inputs already have buffers of their own from that stage.
+  set kept [keep_clock_gates 0]
 
   # A threshold-voltage swap within the incremental global route destroys
   # the wires of the swapped cell's nets, which left 10 nets of R69's round 2

@@ -15,6 +15,7 @@ set ::clock_tree_built 1
 read_sdc_strict $sdc_file
 
 source [file join [file dirname [info script]] grt_common.tcl]
+source [file join [file dirname [info script]] keep_gates.tcl]
 
 lassign [route_level $report_dir/grt_congestion_first.rpt] congestion overflow
 puts "grt: overflow $overflow"
@@ -35,30 +36,14 @@ puts [format "grt: setup WNS %.1f ps before repair" $routed_wns]
 # trial can still skip the repair (GRT_REPAIR=0) and go to the detailed router.
 #
 # A level with keep_clock_gates keeps its clock gates and the nets on their
-# enables from this repair. On the top, repair_timing stopped in the
-# incremental router with an edge usage of 65,535 (GRT-0229) at the first
-# multicast gate, on 9, 6 and 3 threads (R45, R49). With the gates alone
-# kept, repair_design could not buffer their enable net (RSZ-3006). The
-# slice does not keep them, because its gates share the scan enable with
-# every flop, and a kept gate stopped the buffering of that net (R47).
+# enables from this repair (keep_gates.tcl). On the top, repair_timing
+# stopped in the incremental router with an edge usage of 65,535 (GRT-0229)
+# at the first multicast gate, on 9, 6 and 3 threads (R45, R49). Only the
+# top sets it.
 if {![info exists env(GRT_REPAIR)] || $env(GRT_REPAIR) ne "0"} {
   set displacement {80 80}
-  set kept {}
-  foreach inst [[ord::get_db_block] getInsts] {
-    if {![info exists keep_clock_gates] || !$keep_clock_gates
-        || ![string match ICG* [[$inst getMaster] getName]]} {
-      continue
-    }
-    set net [[$inst findITerm ENA] getNet]
-    foreach object [list $inst $net] {
-      if {![$object isDoNotTouch] && $object ni $kept} {
-        $object setDoNotTouch 1
-        lappend kept $object
-      }
-    }
-  }
-  puts "grt: [llength $kept] clock gates and enable nets kept from the repair"
   global_route -start_incremental -allow_congestion
+  set kept [keep_clock_gates 1]
   if {[info exists grt_slew_margin]} {
     repair_design -slew_margin $grt_slew_margin
   } else {
