@@ -127,8 +127,9 @@ Plusargs                           Content
 ``+test=epoch_wrap``               ``EPOCH`` preset to 1,022, an atom written only at epoch 1 and one only at epoch 1,023, both
                                    looked up after the wrap, then the second written again in another slot
 ``+test=arbiter``                  the bank conflict of section 4.1 of the Torgau-TMU specification against a scan of the same
-                                   shape in which every lane owns a bank, then two bursts of departing terms in every slice,
-                                   each against a scan of the same terms kept
+                                   shape in which every lane owns a bank, bonds of two lanes of every slice that tie on one
+                                   bank against four-atom terms on banks of their own, then two bursts of departing terms in
+                                   every slice, each against a scan of the same terms kept
 ``+test=traffic``                  gaps on ``arr_valid``, lookup misses and type-0 terms, a scan with ``dep_ready`` low that fills
                                    slice 0's x+ region, a second ``start`` and a position write during the scan, random
                                    ``dep_ready`` stalls, and the kept terms departing in the next step
@@ -150,7 +151,10 @@ into its output queue, ``traffic`` and ``reg_reset`` fail as well as
 ``dep_bursts``, while ``traffic +seed=3`` passes, so the seed added no catch
 there. The twelve runs took 28.0 s together in a sign-off run of the top's
 bench items at commit bf26e93, against the tool's guide of 40 s. The workload run alone takes about a fifth of it and the arbiter
-run about a tenth.
+run about a tenth. The tie scans of section 2.3 lengthen the arbiter run from
+20,509 to 25,486 ``clk`` cycles. In sign-off runs of the top's bench items on a
+loaded machine, the arbiter run took 4.4 s without them and 6.0 s with them, of
+56 s for the twelve runs in both cases.
 
 2.1 Full links
 --------------
@@ -215,10 +219,48 @@ reference scan, measured by the bench and read from ``MIGRATE_CYCLES``. An
 arbiter that gives bank 0 to lane A in the third cycle stalls lane B once and
 makes the scan one cycle longer.
 
+The run then checks the tie order with two more scans of six terms a lane. Each
+is loaded into empty lanes and scanned with every term kept, and its terms then
+depart in a scan of their own. The layouts are listed in the following table,
+and they are the same in every slice, so each of the eight arbiters meets them.
+
+=========  ======================================  ========================
+Scan       Lanes A and B                           Lane C
+=========  ======================================  ========================
+reference  four-atom terms on bank 3 (A) or 2 (B)  four-atom terms, bank 1
+tie        bonds with both atoms in bank 0         bonds on bank 1
+=========  ======================================  ========================
+
+In the tie scan A and B tie on unread atoms whenever both start a bond. The
+winner then has fewer atoms left and reads its second atom in the next cycle,
+so the two lanes tie again every other cycle. The turn, the lane that goes
+first among tied lanes, advances by one lane every cycle. Successive ties
+therefore fall on turns p, p + 2 and p + 1, and the first three ties meet every
+turn, whichever turn the scan starts in. A lane asks for its next term in the
+cycle after the last grant of the one before (Torgau-TMU specification, section
+4.1), so until both lanes are done, bank 0 is wanted by A, by B or by both in
+every cycle. A maximum matching then reads bank 0 in every cycle, and the tie
+order decides only which of the two lanes is served. The 24 atoms of A and B
+are therefore read in the first 24 read cycles, whatever the turn at the start.
+Lane C reads its 12 atoms in 12 cycles and does not set the length. In the
+reference every lane reads 24 atoms from its own bank in 24 cycles, and the
+decision after the last atom takes as long for a bond as for a four-atom term.
+The tie scan must therefore take exactly as many cycles as the reference
+(``a_tie_rotation``), again measured by the bench and read from
+``MIGRATE_CYCLES``.
+
+An arbiter that puts neither A nor B ahead of the other at a tie on some turn
+selects both, finds no matching that serves the two of them and grants no read
+at all in that cycle. The tie scan then grows by a cycle for every tie on that
+turn, and one of the first three ties falls on it. Both scans of the present
+design take 42 cycles. In trial runs of a copy of the bench in which the start
+of the tie scan was delayed by two and by three cycles, its first tie fell on
+the other two turns, and the scan again took 42 cycles.
+
 2.4 Departing bursts
 --------------------
 
-After the pattern scan the arbiter run empties the lanes and loads two bursts
+Once the terms of the tie scans have departed, the arbiter run loads two bursts
 of 24 terms a lane into every slice, listed in the following table. Lanes 0, 1
 and 2 of a slice read only position banks 3, 2 and 1, so no lane waits for a
 bank. Each term of a lane departs on the link after that of the term before it,
@@ -310,7 +352,7 @@ The tests add checks at rest: every register read against the model
 (``a_arrivals_stored``), ``MIGRATE_CYCLES`` exactly one less than the bench's
 count of edges from ``start`` to ``done`` (``a_migrate_cycles_register``,
 section 4 of the interface specification), and the run-specific checks named in the runs, such as
-``a_maximum_matching``, ``a_departure_rate``, ``a_burst_shape``,
+``a_maximum_matching``, ``a_tie_rotation``, ``a_departure_rate``, ``a_burst_shape``,
 ``a_read_across_reset``, ``a_write_old_or_new``, ``a_wrap_clear`` and
 ``a_term_balance``.
 
@@ -354,8 +396,9 @@ The following items are outside the bench.
 * A ``start`` during the drain phase, whose window the bench cannot place.
 * The order in which a slice drains its link regions and the cycles a scan
   takes, which the specification leaves free. Only the relation between
-  ``done`` and ``MIGRATE_CYCLES`` is checked, and the bursts of the arbiter run
-  are held to the kept scans of the same terms (section 2.4).
+  ``done`` and ``MIGRATE_CYCLES`` is checked. In the arbiter run the pattern
+  and tie scans are held to their reference scans (section 2.3), and the
+  bursts to the kept scans of the same terms (section 2.4).
 * The lane of each arrival placed while the node is full. Only the counts per
   lane are checked then.
 * Which terms of an overflowing region are kept. The bench checks that every
@@ -461,8 +504,10 @@ Level  Mutant                                                                Cas
 =====  ====================================================================  ===========  =========
 slice  ``tmu_dep_buffer`` line 106, the stage takes a word only when empty   section 2.4  arbiter
 slice  ``tmu_dep_buffer`` line 115, the direct lane is never favoured        section 2.4  arbiter
+slice  ``tmu_bank_arbiter`` line 65, the tie order of turns 1 and 2 broken   section 2.3  arbiter
 slice  ``tmu_lane`` line 348, bit 2 of a held outcome of lane 2 lost         section 2.2  full_node
 top    ``tmu_lane`` line 76, the decision index of lane 20 wraps after 5     section 2.2  full_node
+top    ``tmu_bank_arbiter`` line 65, tie order of turns 1 and 2, any slice   section 2.3  arbiter
 =====  ====================================================================  ===========  =========
 
 8.1 Survivors

@@ -1761,6 +1761,75 @@ module tmu_tb;
     interleave(lane_words, words);
   endfunction
 
+  // Tie order. In the tie scan lanes A and B of every slice hold bonds whose
+  // atoms all lie in bank 0, and lane C holds bonds on bank 1. A and B tie
+  // on unread atoms every other cycle, so the ties meet every turn, and bank
+  // 0 must still be read in every cycle until both are done. In the
+  // reference every lane reads four-atom terms from its own bank, so each
+  // lane reads as many atoms in a row as bank 0 does in the tie scan.
+  localparam int TIE_TERMS   = 6;
+  localparam int TIE_ADDRESS = 200;
+
+  function automatic int tie_slot(input int bank, input int atom);
+    return (TIE_ADDRESS + atom) * POS_BANKS + bank;
+  endfunction
+
+  function automatic void tie_positions(ref int used[$]);
+    for (int bank = 0; bank < POS_BANKS; bank++)
+      for (int atom = 0; atom < 4; atom++)
+        used.push_back(tie_slot(bank, atom));
+  endfunction
+
+  function automatic void tie_terms(input bit contended, output logic [TERM_W-1:0] words[$]);
+    int                own_bank[3];
+    logic [TERM_W-1:0] lane_words[QUEUE_ARRAY][$];
+    own_bank = '{3, 2, 1};
+    for (int lane = 0; lane < LANES_TOTAL; lane++)
+      for (int index = 0; index < TIE_TERMS; index++) begin
+        int slots[$];
+        int bank;
+        int atoms;
+        bank = own_bank[lane % LANES];
+        atoms = contended ? 2 : 4;
+        if (contended && lane % LANES < LANES - 1)
+          bank = 0;
+        for (int atom = 0; atom < atoms; atom++)
+          slots.push_back(tie_slot(bank, atom));
+        lane_words[lane].push_back(scene.term_from_slots(slots, scene.type_for(atoms)));
+      end
+    interleave(lane_words, words);
+  endfunction
+
+  // Each scan starts from empty lanes and ends with its terms departed.
+  task automatic tie_scans(input int keep_all[6], input int leave_all[6]);
+    logic [TERM_W-1:0] words[$];
+    int                cycles[2];
+    logic [31:0]       register[2];
+    for (int contended = 0; contended < 2; contended++) begin
+      tie_terms(contended, words);
+      load_terms(words);
+      check_lanes();
+      set_faces(keep_all);
+      run_scan();
+      cycles[contended] = migrate_cycles;
+      read_register(ADDR_MIGRATE_CYCLES, register[contended]);
+      check(int'(register[contended]) == cycles[contended] - 1, "a_migrate_cycles_register",
+            $sformatf("MIGRATE_CYCLES %0d, measured %0d edges from start to done",
+                      register[contended], cycles[contended]));
+
+      set_faces(leave_all);
+      run_scan();
+      check(model.scan_departures == TIE_TERMS * LANES_TOTAL, "a_arbiter_setup",
+            "not every tie-order term departed");
+      settle_departures();
+    end
+    $display("scan with own banks %0d cycles (register %0d), with lanes A and B tied on bank 0 %0d cycles (register %0d)",
+             cycles[0], register[0], cycles[1], register[1]);
+    check(cycles[1] == cycles[0], "a_tie_rotation",
+          $sformatf("tie scan took %0d cycles, %0d expected", cycles[1], cycles[0]));
+    check(register[1] == register[0], "a_tie_rotation", "MIGRATE_CYCLES differs between the scans");
+  endtask
+
   // Departing bursts. Lanes 0, 1 and 2 of every slice read only banks 3, 2
   // and 1, so no lane waits for a position bank, and each link region of a
   // slice receives at most 12 words of a burst.
@@ -1875,6 +1944,7 @@ module tmu_tb;
     set_faces(keep_all);
     arbiter_terms(0, 4, used, reference);
     arbiter_terms(1, 80, used, pattern);
+    tie_positions(used);
     scene.scatter(used);
     burst_positions(used);
     foreach (used[index])
@@ -1913,11 +1983,12 @@ module tmu_tb;
     check_counters();
     figure("arbiter_cycles", pattern_cycles);
 
-    // departing bursts once the pattern terms have left
+    // tie order and departing bursts once the pattern terms have left
     set_faces(leave_all);
     run_scan();
     settle_departures();
     check_lanes();
+    tie_scans(keep_all, leave_all);
     burst_scan(BURST_ALL_LANES, keep_all);
     burst_scan(BURST_STAGED_LANES, keep_all);
     check_counters();
