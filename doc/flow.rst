@@ -114,9 +114,12 @@ are kept from that repair, because OpenROAD's incremental router stopped on
 them with an edge usage of 65,535 (GRT-0229, runs R45 and R49). The ECO
 keeps them in the same way. The resizer cannot buffer a net that has
 a kept load (RSZ-3006), and the gates' scan enables are such nets. Each
-other input of a kept gate is therefore first given a BUFx2 of its own
-beside the gate (``gate_input_*``), whose short net is kept as well, and the
-ECO stops on a kept gate without one. A test on the placed slice
+other input of a kept gate is therefore given a BUFx2 of its own beside the
+gate (``gate_input_*``) before the stage's first global route, and the level
+is legalized again. The short net behind each buffer is kept as well, and the
+ECO stops on a kept gate without one. The buffers go in before the route,
+because in a session that had routed, OpenROAD's buffer insertion stopped on
+a floating-point fault in the legalizer's macro check (R82). A test on the placed slice
 (``make test-keep-gates``, part of ``make ci``) repairs with a fanout limit
 of 16 and the slice's 44 gates kept. It must finish with the buffers and
 must stop on RSZ-3006 without them. The end of the incremental route puts

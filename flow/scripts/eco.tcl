@@ -379,7 +379,7 @@ if {$setup_before < 0 || $hold_before < 0 || [llength $drc_nets] > 0
   # Clock gates and their enable nets are kept where the level says so, for
   # the router fault named in the global-route stage (GRT-0229). Their other
   # inputs already have buffers of their own from that stage.
-  set kept [keep_clock_gates 0]
+  set kept [keep_clock_gates]
 
   # A threshold-voltage swap within the incremental global route destroys
   # the wires of the swapped cell's nets, which left 10 nets of R69's round 2

@@ -17,6 +17,13 @@ read_sdc_strict $sdc_file
 source [file join [file dirname [info script]] grt_common.tcl]
 source [file join [file dirname [info script]] keep_gates.tcl]
 
+# In a session that has routed, OpenROAD's buffer insertion stopped on a
+# floating-point fault in the legalizer's macro check, so kept gates get
+# their input buffers on the placement.
+if {[isolate_clock_gates] > 0} {
+  legalize {80 80}
+}
+
 lassign [route_level $report_dir/grt_congestion_first.rpt] congestion overflow
 puts "grt: overflow $overflow"
 
@@ -43,7 +50,7 @@ puts [format "grt: setup WNS %.1f ps before repair" $routed_wns]
 if {![info exists env(GRT_REPAIR)] || $env(GRT_REPAIR) ne "0"} {
   set displacement {80 80}
   global_route -start_incremental -allow_congestion
-  set kept [keep_clock_gates 1]
+  set kept [keep_clock_gates]
   if {[info exists grt_slew_margin]} {
     repair_design -slew_margin $grt_slew_margin
   } else {

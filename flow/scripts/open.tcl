@@ -100,8 +100,7 @@ proc read_sdc_strict {path} {
 # A level can cap the loads of a data net in the repairs of placement and
 # the tree. The limit is the flow's own and is left out of the SDC, which
 # sign-off reads with the Liberty's limits alone. The global route's repair
-# keeps the multicast gates, whose scan enables it then cannot buffer
-# (RSZ-3006), so it runs without the limit.
+# runs without it.
 proc set_repair_limits {} {
   global repair_max_fanout
   if {[info exists repair_max_fanout]} {

@@ -21,10 +21,11 @@ estimate_parasitics -placement
 set keep_clock_gates 1
 switch $env(KEEP_CASE) {
   isolated {
-    set kept [keep_clock_gates 1]
+    isolate_clock_gates
+    set kept [keep_clock_gates]
   }
   unisolated {
-    set kept [keep_clock_gates 0]
+    set kept [keep_clock_gates]
   }
   bare {
     set kept {}
