@@ -139,6 +139,13 @@ R78  top    1372cba  sign-off      r76     +1.9    0.0       +6.3    -         0
 R79  slice  6925561  ECO round 1   r76     +1.0    -         +8.6    -         0        -
 R79  slice  6925561  final         r76     +1.0    0.0       +8.6    -         0        -
 R79  slice  1372cba  sign-off      r76     +1.0    0.0       +8.6    -         0        4,241
+R82  slice  7a7b558  clock tree    r82     +3.3    0.0       +7.8    -         -        -
+R82  slice  7a7b558  global route  r82     -8.3    -29       +6.7    0         -        -
+R82  slice  7a7b558  detail route  r82     -48.1   -         -2.9    0         0        -
+R82  slice  7a7b558  final         r82     +1.0    0.0       +8.6    -         0        -
+R82  slice  26bea51  sign-off      r82     +1.0    0.0       +8.6    -         0        4,241
+R82  top    7a7b558  clock tree    r82     +1.2    0.0       -5.3    -         -        -
+R82  top    2e92e79  global route  r82     -15.1   -116      -3.5    0         -        -
 ===  =====  =======  ============  ======  ======  ========  ======  ========  =======  ==========
 
 The notes on single runs are listed below.
@@ -312,6 +319,12 @@ The notes on single runs are listed below.
   b9c1b56 after a stop. Its sign-off was stopped after the slack check, so
   its row gives no hold or area. R79 is R72's routed slice taken into the
   ECO at commit 6925561, in a build folder of its own.
+- R82 is ``make`` on 6 threads from an empty build folder. Its slice ran at
+  commit 7a7b558 (the stage scripts of the slice equal those of commit
+  2e92e79), its detail-route row gives OpenRCX slack read by its ECO stage
+  before repair, and its sign-off ran at commit 26bea51 without
+  ``--record``. Its top's global route at commit 7a7b558 stopped on a fault
+  of OpenROAD's legalizer and ran again at commit 2e92e79.
 - R66's detail-route row gives OpenRCX slack read by its ECO stage before
   repair. Its route ran at commit 9261549 and its ECO, final and sign-off at
   commit d1143b6, whose flow files differ only in the ECO.

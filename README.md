@@ -114,19 +114,33 @@ five slew pins and that one late register; its IR step passed (1.25%,
 through all 37 chains and four-state run pass on R78 with R72's slice. The
 figures are in `runs/r76_parasitics_order_and_ports.rst`.
 
-The flow at the landing commit builds the slice as R79, not R72: R79 is
-R72's routed slice taken through the ECO in the new order, and gives
-**SIGNOFF PASS** on its own (setup +1.0 ps, hold +8.6 ps, commit 1372cba).
-The same order at the tree and global-route stages (R77) made the slice's
-global route worse and its sign-off miss setup by 6.6 ps, and was taken
-back (commit 6925561). A top on R79's slice has not been built.
+The flow builds the slice as R79, not R72: R79 is R72's routed slice taken
+through the ECO in the new order, and gives **SIGNOFF PASS** on its own
+(setup +1.0 ps, hold +8.6 ps, commit 1372cba). The same order at the tree
+and global-route stages (R77) made the slice's global route worse and its
+sign-off miss setup by 6.6 ps, and was taken back (commit 6925561).
+
+R82 is `make` from an empty build folder on 6 threads, the Makefile's
+default (`runs/r82_clean_build.rst`). Its slice repeats R79 figure for figure
+and gives **SIGNOFF PASS** (commit 26bea51, 29 passed, setup +1.0 ps, hold
++8.6 ps). At commit 2473646 the same build stopped in the top's global-route
+repair on RSZ-3006, since the repair had to buffer a scan-enable net on which
+a kept multicast clock gate sits. Kept gates now get a buffer of their own on
+each other input before the global route (commits 7a7b558 and 2e92e79), and
+`make test-keep-gates`, part of `make ci`, shows the repair finishing with
+the buffers and stopping on RSZ-3006 without them. R82's top
+now passes its global route with no overflow (setup -15.1 ps at SS, hold
+-3.5 ps at FF on the stage's new route; R73 -17.0 ps and +1.4 ps). Its
+detailed route, ECO and sign-off have not run, so the top's sign-off figures
+in this README remain R78's.
 
 Closed: the specification, the RTL of every unit with all 65 SRAMs, the
 self-checking testbench and its reference model (all runs passing under
-`signoff run` at both levels, with coverage and mutants), constraints for the
+`signoff run` at both levels, with coverage and mutants, and the arbiter
+run's tie-order scans of the verification plan, section 2.3), constraints for the
 func, capture and shift modes, the flow's stages from synthesis to GDS with
 the ECO in the chain (the final stage reads `5_eco2.odb`), the slice's
-sign-off (R72, and R79 at the landing commit), and at the top every sign-off
+sign-off (R72, R79, and R82 from an empty build folder), and at the top every sign-off
 check but electrical (R78): slack, clocks, IR, routing, LVS, DRC, crossings,
 gate-level simulation and levels. The size check passes (202,825 cells in all
 against the plan as corrected at RTL freeze, -0.1%; the original estimate
@@ -143,10 +157,10 @@ Open, each with its figure in `signoff/pending`:
   within the limit until round 2's new route of 14 nearby nets, and being
   SLVT it needs a larger cell and a new route of its two nets. A trial with
   a 20% margin in the ECO's design-rule repair found the same 40 pins as the
-  10% margin and was stopped (R80). R81, on the branch `trial-eco-upsize`,
-  gives the top's ECO a step that takes buffers within 30 ps of the limit
-  to the next drive strength, on R76's round 1; it had not finished at this
-  landing and is not part of the main branch.
+  10% margin and was stopped (R80). R81 gave the top's ECO a step that
+  takes buffers within 30 ps of the limit to the next drive strength, on a
+  branch that never reached the repository; its build was lost with the
+  build machine before its result was read, so the step is untried.
 - Flat timing on R78 with R72's slice (sign-off's parasitics of both levels),
   13 of 54 items fail: every boundary item passes (setup +31.1 ps at SS,
   hold +3.8 ps at FF), and every driver is annotated. The skew between the
@@ -179,7 +193,8 @@ Release 1.0 is not yet cut. It is to be the first commit at which one
 `make signoff` from a clean checkout has rebuilt both levels to GDS, with the
 ECO's two rounds, and recorded `signoff run` at both with SIGNOFF PASS, with
 the table above corrected from that run. No such run has been made. The
-slice takes about an hour to GDS with its ECO on 10 threads (R72), and the
+slice takes about an hour to GDS with its ECO on 10 threads (R72), and 3 h
+20 min on the default 6 threads (R82), and the
 top about 40 minutes to its global route (R73), 81 minutes for its detailed
 route on 14 threads (R73) and two hours for the ECO's two rounds on 8
 threads (R76, R78), so the release run is to continue over two sessions from
