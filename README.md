@@ -123,13 +123,12 @@ sign-off miss setup by 6.6 ps, and was taken back (commit 6925561).
 R82 is `make` from an empty build folder on 6 threads, the Makefile's
 default (`runs/r82_clean_build.rst`). Its slice repeats R79 figure for figure
 and gives **SIGNOFF PASS** (commit 26bea51, 29 passed, setup +1.0 ps, hold
-+8.6 ps). At commit 2473646 the same build stopped in the top's global-route
-repair on RSZ-3006, since the repair had to buffer a scan-enable net on which
-a kept multicast clock gate sits. Kept gates now get a buffer of their own on
-each other input before the global route (commits 7a7b558 and 2e92e79), and
++8.6 ps). The top's kept clock gates get a buffer of their own on each
+other input before the global route, because the repair stops on RSZ-3006
+where it must buffer a scan-enable net with a kept gate among its loads.
 `make test-keep-gates`, part of `make ci`, shows the repair finishing with
-the buffers and stopping on RSZ-3006 without them. R82's top
-now passes its global route with no overflow (setup -15.1 ps at SS, hold
+the buffers and stopping on RSZ-3006 without them. R82's top passes its
+global route with no overflow (setup -15.1 ps at SS, hold
 -3.5 ps at FF on the stage's new route; R73 -17.0 ps and +1.4 ps). Its
 detailed route, ECO and sign-off have not run, so the top's sign-off figures
 in this README remain R78's.
